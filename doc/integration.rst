@@ -65,7 +65,8 @@ must take care of three consequences:
 - After hresetn rises, the AHB system must not select the block for 4 hclk cycles.
 - A clk_core reset cuts a frame on mac_* short, without mac_tlast. The MAC must drop such a frame,
   or be reset together with the block.
-- The clk_core reset clears CTRL.ENABLE, so software must enable each stream again.
+- The clk_core reset clears CTRL.ENABLE and the snapshot's ENABLE, so software must configure and
+  enable each stream again, ending with a CTRL write that sets COMMIT.
 
 3. Scan
 =======

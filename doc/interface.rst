@@ -222,7 +222,9 @@ Address           Name            Access  Reset       Function
 0x000             ID              RO      0x43544201  Block identifier and version
 0x004             CONFIG          RO      0x00000002  LANES_PER_SENSOR in bits 3:0
 0x100, 0x140      CTRL            RW      0x00000000  Bit 0 ENABLE, images are taken from the
-                                                      stream
+                                                      stream. Bit 1 COMMIT, written 1, the
+                                                      next frame_start takes a snapshot; reads
+                                                      1 until then
 0x104, 0x144      WIDTH           RW      0x00000F00  Pixels per line in bits 11:0, 2 to 3,840,
                                                       bit 0 reads 0
 0x108, 0x148      MAC_DA_HI       RW      0x00000000  Destination MAC bits 47:32 in bits 15:0
@@ -249,15 +251,18 @@ A write to WIDTH stores the 32-bit value written, taken as unsigned, limited to 
 of 3,839 stores 3,838.
 
 Writes to the configuration registers (CTRL to PRESENT_OFFSET) change nothing in an open image. Each
-image uses the snapshot taken with its frame_start beat (specification, section 6.4). A register
-written while the stream is enabled goes into the snapshot of the first frame_start beat taken after
-the write. The HI and LO halves of MAC_DA, MAC_SA and STREAM_ID are separate registers, so a
-frame_start beat taken between the two writes puts the new half and the old half into one snapshot
-(section 5). Software therefore changes these fields with CTRL.ENABLE at 0.
+image uses the snapshot in force at its frame_start beat (specification, section 6.4). A frame_start
+beat takes a new snapshot only while CTRL.COMMIT is 1, and clears COMMIT; otherwise the previous
+snapshot stays in force (IF-RG-06). Software writes the configuration, then CTRL with ENABLE as
+wanted and COMMIT at 1, and waits for COMMIT to read 0 before it writes the configuration again.
+The HI and LO halves of MAC_DA, MAC_SA and STREAM_ID are separate registers, and a frame_start beat
+between their writes finds COMMIT at 0, so no snapshot holds a new half and an old half. After the
+clk_core reset the snapshot has ENABLE at 0, and a stream sends nothing until its first COMMIT.
 
-Clearing CTRL.ENABLE does not end an open image, which ends as usual, and the stream's next
-frame_start beat opens no image. A frame_start beat taken while an image is open and CTRL.ENABLE is
-0 closes the open image with an error (specification, section 2.3) and is then dropped (IF-RG-05).
+Clearing CTRL.ENABLE, with COMMIT, does not end an open image, which ends as usual, and the next
+frame_start beat takes the snapshot and opens no image. A frame_start beat taken while an image is
+open and the snapshot in force after it has ENABLE at 0 closes the open image with an error
+(specification, section 2.3) and is then dropped (IF-RG-05).
 
 IMAGES_SENT and IMAGES_ABORTED count in the clk_core cycle after the last beat of a frame with image
 end is taken on mac_* (specification, section 5). They wrap from 0xFFFFFFFF to 0, and only the clk_core reset clears them.
@@ -358,12 +363,13 @@ Frame closing              182 words reached, the pre-close mark, or    The fram
                            offered at 181 words                         frame is free. The other opens the
                                                                         next frame, and no frame holds more
                                                                         than 182 words (IF-OR-05)
-Configuration registers    A write in flight while a frame_start beat   A write that ended before the beat
-                           is taken                                     was taken is in that image's
+Configuration registers    A CTRL write with COMMIT in flight while a   A write that ended before the beat
+                           frame_start beat is taken                    was taken sets COMMIT for that
+                                                                        beat, and the image gets the new
                                                                         snapshot. A write whose address
-                                                                        phase came after it is in the next
-                                                                        image's. Otherwise the order is
-                                                                        free, each register whole
+                                                                        phase came after it sets COMMIT
+                                                                        for the next beat. Otherwise the
+                                                                        order is free, the snapshot whole
                                                                         (IF-OR-06)
 Counters                   A read while an image end is counted         The read returns the count before or
                                                                         after the event, the order being

@@ -72,9 +72,9 @@ stream's WIDTH register (even, 2 to 3,840).
 2.3 Images, lines and faults
 ----------------------------
 
-An image opens with a beat that carries frame_start, and only when CTRL.ENABLE of the stream is 1 in
-that cycle. The configuration registers of the stream are then copied into the image's snapshot
-(section 6.4). Beats taken while no image is open, other than a frame_start beat, are dropped
+An image opens with a beat that carries frame_start, and only when ENABLE is 1 in the snapshot that
+this beat leaves in force. The beat takes a new snapshot of the stream's configuration registers
+when CTRL.COMMIT is set, and otherwise keeps the previous one (section 6.4). Beats taken while no image is open, other than a frame_start beat, are dropped
 (UP-FN-02).
 
 A line of an open image starts with its first beat and ends with the beat that carries line_end.
@@ -210,10 +210,12 @@ is, most significant bit first (LN-FN-09):
 Case               Code
 =================  ======================================================================
 q < 35             q zeros, a one, then the k low bits of MErrval
-q >= 35            35 zeros, a one, then the 12 bits of MErrval - 1 (escape, 48 bits)
+q >= 11            11 zeros, a one, then the 12 bits of MErrval - 1 (escape, 24 bits)
 =================  ======================================================================
 
-No code is longer than 48 bits (LIMIT 48), and every code has at least one bit.
+No code is longer than 24 bits (LIMIT 24), and every code has at least one bit. The limit is set by
+the line-close bound of section 8: at two pixels a cycle, 24-bit codes give at most 48 bits a cycle,
+less than the output carries, and the codes of a line's last 410 pixels fit in one frame.
 
 3.5 Packing
 -----------
@@ -326,7 +328,9 @@ Offset     Name             Access  Reset        Function
 =========  ===============  ======  ===========  ======================================================
 0x000      ID               RO      0x43544201   Block identifier and version
 0x004      CONFIG           RO      0x00000002   LANES_PER_SENSOR in bits 3:0
-+0x00      CTRL             RW      0x00000000   Bit 0 ENABLE: images are taken from the stream
++0x00      CTRL             RW      0x00000000   Bit 0 ENABLE: images are taken from the stream.
+                                                   Bit 1 COMMIT: written 1, the next frame_start
+                                                   takes a snapshot; reads 1 until then
 +0x04      WIDTH            RW      0x00000F00   Pixels per line, bits 11:0, bit 0 reads 0, 2 to 3,840
 +0x08      MAC_DA_HI        RW      0x00000000   Destination MAC bits 47:32 in bits 15:0
 +0x0C      MAC_DA_LO        RW      0x00000000   Destination MAC bits 31:0
@@ -353,10 +357,21 @@ the value at one clk_core cycle during the access.
 6.4 Snapshot
 ------------
 
-The snapshot of an image holds CTRL.ENABLE, WIDTH, MAC_DA, MAC_SA, VLAN_TCI, STREAM_ID, SUBTYPE and
-PRESENT_OFFSET as they are in the cycle in which the image's frame_start beat is taken (RG-FN-03). The
-unpacker uses its WIDTH, and every frame of the image uses its header fields, whatever is written to
-the registers later.
+The snapshot of a stream holds CTRL.ENABLE, WIDTH, MAC_DA, MAC_SA, VLAN_TCI, STREAM_ID, SUBTYPE and
+PRESENT_OFFSET. A frame_start beat taken while CTRL.COMMIT is 1 copies the registers, as they are in
+the cycle in which the beat is taken, into the snapshot and clears COMMIT (RG-FN-03). A frame_start
+beat taken while COMMIT is 0 leaves the previous snapshot in force. An image keeps the snapshot in
+force at its frame_start beat: the unpacker uses its WIDTH, and every frame of the image uses its
+header fields, whatever is written to the registers later.
+
+A CTRL write that sets COMMIT in the cycle in which a frame_start beat is taken leaves COMMIT set for
+the next frame_start beat. Writing 0 to COMMIT has no effect. After the clk_core reset the snapshot
+has ENABLE at 0, so no image opens until COMMIT has been set (RG-FN-04).
+
+MAC_DA, MAC_SA and STREAM_ID take two 32-bit writes each. Software writes the configuration, then
+CTRL with COMMIT set, and writes the configuration again only once COMMIT reads 0. A frame_start
+beat between the writes of one change then finds COMMIT at 0, and no snapshot mixes old and new
+values.
 
 7. Clocks, resets and modes
 ===========================
@@ -371,6 +386,15 @@ to synchronous resets of their domain.
 - The hclk reset clears only the bridge. The register file keeps its values. An access in flight
   across either reset is applied whole or not at all, and never hangs the bus (CK-RS-02).
 - Modes: func, and shift (scan_en = 1, test_mode = 1, both clocks at 100 MHz).
+
+An access crosses to clk_core by a four-phase request and acknowledge. The register file holds
+xfer_available low from its reset until it has seen the request low, and takes a request only while
+xfer_available is high. The bridge ends an access with ERROR when it sees xfer_available low before
+it raises the request, or while it waits for the acknowledge from the third hclk edge on (CK-RS-03).
+The two samples before that edge were taken before the register file could see the request. A low
+one among them may come from a core reset that has already ended, after which the register file
+takes the request, so the bridge goes on waiting for the acknowledge. An access that ends with ERROR
+therefore leaves nothing behind after the reset, and one that ends with OKAY was applied once.
 
 8. Latency budget
 =================
@@ -404,12 +428,12 @@ Bound                                                                           
 ==================================================================  ===============  ======
 
 The lane takes nine stages and one more cycle, because at line end the packer's accumulator can hold
-64 to 111 bits, which leave as two words (section 3.5). Repeater registers stand on the channel
+64 to 87 bits, which leave as two words (section 3.5). Repeater registers stand on the channel
 paths between the unpackers, the lanes and the frame builders, and each one counts against the three
 cycles kept for them.
 
-8.3 Condition
--------------
+8.3 Frames ahead of the closing frame
+-------------------------------------
 
 The pipeline count of section 8.2 holds only if the closing frame finds mac_* free. A frame of the
 same stream that is still leaving would otherwise hold it for up to 7 + 182 = 189 beats. The
@@ -420,22 +444,22 @@ section 8.2 without the second flush word) and leaves within 16 + 189 = 205 cycl
 frame's first beat follows the last pair by the 17 cycles of section 8.2, 221 cycles after the
 marked pair, so mac_* is free by then.
 
-The bound therefore holds for every line whose last 410 pixels code to at most 182 words
-(CTB-TM-02). These 182 words hold 11,648 bits, 28 bits a pixel on average over the 410 pixels.
-Above that, a frame fills at 182 words after the mark and the closing frame waits behind it. Two
-effects narrow the condition, and the test cases of section 11 keep a margin for both.
+Two further conditions hold for every line, because no code is longer than 24 bits (section 3.4).
 
-- The closing frame takes every word that reaches the frame builder after the mark. Besides the
-  codes of the last 410 pixels, these include the words of earlier pixels still in a lane's stages
-  or output buffer when the mark arrives.
-- Frames closed before the mark must also leave ahead of the closing frame. They do when the
-  output keeps pace with the lanes. At one pair a cycle the output carries 182 words in 189 cycles
-  against two pixels a cycle, so a stretch of the line that codes to more than
-  11,648 / 378 = 30.8 bits a pixel on average leaves frames queued behind it, and the closing frame
-  waits for these too.
+- The closing frame never fills. It takes every word that reaches the frame builder after the mark.
+  A lane's last 205 pixels code to at most 205 x 24 = 4,920 bits, 78 words with the padded last
+  word. The words of earlier pixels still in the lane when the mark arrives add at most 10: seven
+  codes in stages L1 to L7 and 87 bits in the packer (four words), four words in the output FIFO
+  and two in the channel registers. Both lanes together give at most 176 words, below 182.
+- Frames closed before the mark leave ahead of the closing frame. Two pixels a cycle give at most
+  48 bits a cycle, and the output carries 182 words in 189 cycles, 61.6 bits a cycle. A full frame
+  takes at least 243 cycles to fill and leaves within 205 cycles of closing, so no frame queues
+  behind another.
 
-A line that misses the condition loses nothing: only its closing frame leaves later. A line of 410
-pixels or fewer carries no mark, and the same condition applies to the whole line.
+The bound therefore holds for every line (CTB-TM-02). The close_boundary run of section 11 drives
+lines whose last 410 pixels code to the longest codes that a search with the model finds, and
+reports the largest count. A line of 410 pixels or fewer carries no mark, and the same conditions
+apply to the whole line.
 
 9. Levels, floorplan and clocking
 =================================

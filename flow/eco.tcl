@@ -30,7 +30,7 @@ if {$setup_slack >= $margin(route) && $hold_slack >= 0 && $slew_misses == 0 && $
   puts "eco: nothing to repair"
   stage_report eco [list eco_cells 0]
   write_db $out/eco.odb
-  return
+  exit 0
 }
 
 # ===========================================================================

@@ -39,6 +39,13 @@ set units [tee -q -s result.string select -list-mod $level/* %M]
 foreach unit $units {
   setattr -mod -set keep_hierarchy 1 $unit
 }
+# Arrays become plain registers before the coarse passes: a memory's read register takes over
+# a flop of the RTL under a generated name
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # State machines keep their RTL encoding, so every register keeps its name
 synth -top $level -flatten -noabc -nofsm -run :fine
 opt_clean -purge

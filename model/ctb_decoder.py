@@ -46,7 +46,7 @@ def read_code(reader, k):
     while reader.bit() == 0:
         zeros += 1
         if zeros > ESCAPE_ZEROS:
-            raise DecodeError("more than 35 leading zeros")
+            raise DecodeError(f"more than {ESCAPE_ZEROS} leading zeros")
     if zeros == ESCAPE_ZEROS:
         return reader.bits(PIXEL_BITS) + 1
     return (zeros << k) | reader.bits(k)

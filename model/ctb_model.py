@@ -20,8 +20,8 @@ A_BITS           = 18
 A_INIT           = 64
 N_INIT           = 1
 N_RESET          = 64
-CODE_LIMIT       = 48
-ESCAPE_ZEROS     = 35
+CODE_LIMIT       = 24
+ESCAPE_ZEROS     = CODE_LIMIT - PIXEL_BITS - 1
 
 FRAME_WORDS_MAX  = 182
 PRECLOSE_PAIRS   = 205
@@ -59,6 +59,9 @@ REG_PRESENT_OFFSET = 0x28
 REG_IMAGES_SENT    = 0x2C
 REG_IMAGES_ABORTED = 0x30
 
+CTRL_ENABLE        = 0x1
+CTRL_COMMIT        = 0x2
+
 
 def clamp_width(value):
     width = value & 0xFFE
@@ -93,8 +96,34 @@ class StreamConfig:
             (base + REG_STREAM_ID_LO,   self.stream_id & 0xFFFFFFFF),
             (base + REG_SUBTYPE,        self.subtype),
             (base + REG_PRESENT_OFFSET, self.present_offset),
-            (base + REG_CTRL,           self.enable),
+            (base + REG_CTRL,           self.enable | CTRL_COMMIT),
         ]
+
+    def with_register(self, offset, value):
+        """The register set after a write of value to the stream register at offset."""
+        def high(old):
+            return (old & 0xFFFFFFFF) | value << 32
+
+        def low(old):
+            return (old & ~0xFFFFFFFF) | value
+
+        fields = {
+            REG_WIDTH:          ("width",          lambda old: clamp_width(value)),
+            REG_MAC_DA_HI:      ("mac_da",         lambda old: high(old) & 0xFFFF_FFFF_FFFF),
+            REG_MAC_DA_LO:      ("mac_da",         low),
+            REG_MAC_SA_HI:      ("mac_sa",         lambda old: high(old) & 0xFFFF_FFFF_FFFF),
+            REG_MAC_SA_LO:      ("mac_sa",         low),
+            REG_VLAN_TCI:       ("vlan_tci",       lambda old: value & 0xFFFF),
+            REG_STREAM_ID_HI:   ("stream_id",      high),
+            REG_STREAM_ID_LO:   ("stream_id",      low),
+            REG_SUBTYPE:        ("subtype",        lambda old: value & 0xFF),
+            REG_PRESENT_OFFSET: ("present_offset", lambda old: value),
+            REG_CTRL:           ("enable",         lambda old: value & CTRL_ENABLE),
+        }
+        if offset not in fields:
+            return self
+        name, update = fields[offset]
+        return replace(self, **{name: update(getattr(self, name))})
 
 
 RESET_CONFIG = StreamConfig()
@@ -122,9 +151,16 @@ class Beat:
 
 @dataclass
 class ConfigWrite:
-    """The stream's registers hold config from this point on."""
+    """The stream's registers hold config from this point on, written last with CTRL.COMMIT."""
     config: StreamConfig
     index:  int = 0
+
+
+@dataclass
+class RegisterWrite:
+    """One write to a stream register; COMMIT only where a CTRL value sets bit 1."""
+    offset: int
+    value:  int
 
 
 @dataclass
@@ -185,7 +221,7 @@ class Line:
     image_end:    bool
     error:        bool
     config:       StreamConfig
-    config_index: int
+    config_index: object
     first_beat:   int
     last_beat:    int
     by_line_end:  bool
@@ -221,10 +257,21 @@ class Unpacker:
     """Beats of one sensor stream to coded lines (pixel pairs and descriptors)."""
 
     def __init__(self):
+        self.image_count = 0
+        self.reset_registers()
+        self.reset()
+
+    def reset_registers(self):
         self.config = RESET_CONFIG
         self.config_index = -1
-        self.image_count = 0
-        self.reset()
+        self.commit = False
+        self.committed = RESET_CONFIG
+        self.committed_index = -1
+
+    def write(self, config, index, commit):
+        self.config = config
+        self.config_index = index
+        self.commit = self.commit or commit
 
     def reset(self):
         self.image_open = False
@@ -276,11 +323,17 @@ class Unpacker:
             self._emit(result, pairs, True, True, first, index, False, epoch)
             self._close_image()
 
+        # The snapshot follows the registers only at a frame_start that finds COMMIT set
+        if beat.frame_start and self.commit:
+            self.committed = self.config
+            self.committed_index = self.config_index
+            self.commit = False
+
         if beat.frame_start:
-            if not self.config.enable:
+            if not self.committed.enable:
                 return
-            self.snapshot = self.config
-            self.snapshot_index = self.config_index
+            self.snapshot = self.committed
+            self.snapshot_index = self.committed_index
             self.image_open = True
             self.image_index = self.image_count
             self.image_count += 1
@@ -474,7 +527,7 @@ class LaneCoder:
 
 
 def run_stream(items):
-    """Sensor stream items (Beat, ConfigWrite, CoreReset) to coded lines.
+    """Sensor stream items (Beat, ConfigWrite, RegisterWrite, CoreReset) to coded lines.
 
     Every Beat is taken by the core, other items are passed over. Lines carry
     their lane words and the index of the beats whose gPTP time they use."""
@@ -485,12 +538,16 @@ def run_stream(items):
     for item in items:
         result.items.append(item)
         if isinstance(item, ConfigWrite):
-            unpacker.config = replace(item.config, width=clamp_width(item.config.width))
-            unpacker.config_index = item.index
+            config = replace(item.config, width=clamp_width(item.config.width))
+            unpacker.write(config, item.index, True)
+        elif isinstance(item, RegisterWrite):
+            config = unpacker.config.with_register(item.offset, item.value)
+            index = unpacker.config_index if config == unpacker.config else None
+            commit = item.offset == REG_CTRL and bool(item.value & CTRL_COMMIT)
+            unpacker.write(config, index, commit)
         elif isinstance(item, CoreReset):
             epoch += 1
-            unpacker.config = RESET_CONFIG
-            unpacker.config_index = -1
+            unpacker.reset_registers()
             unpacker.reset()
             coders = [LaneCoder(), LaneCoder()]
         elif isinstance(item, Beat):

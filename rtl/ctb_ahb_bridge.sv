@@ -55,6 +55,7 @@ module ctb_ahb_bridge (
   // Address phase
   // ---------------------------------------------------------------------------
   logic [2:0] state;
+  logic [1:0] wait_age;
   logic       response_end;
   logic       address_phase;
   logic       transfer_served;
@@ -87,6 +88,10 @@ module ctb_ahb_bridge (
   // ---------------------------------------------------------------------------
   // Transfer state
   // ---------------------------------------------------------------------------
+  // In STATE_WAIT, xfer_available is judged only from the third edge on. The
+  // two samples before were taken before the register file could see the
+  // request, and a low one there may stem from a core reset that has ended and
+  // after which the register file takes this request.
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       state        <= STATE_IDLE;
@@ -100,6 +105,7 @@ module ctb_ahb_bridge (
           end else if (!acknowledge_sync) begin
             state        <= STATE_WAIT;
             xfer_request <= 1'b1;
+            wait_age     <= 2'd0;
           end else begin
             state <= STATE_HOLD;
           end
@@ -108,9 +114,12 @@ module ctb_ahb_bridge (
           if (acknowledge_sync) begin
             state        <= STATE_DONE;
             xfer_request <= 1'b0;
-          end else if (!available_sync) begin
+          end else if (!available_sync && wait_age == 2'd2) begin
             state        <= STATE_ERROR;
             xfer_request <= 1'b0;
+          end
+          if (wait_age != 2'd2) begin
+            wait_age <= wait_age + 2'd1;
           end
         end
         STATE_ERROR: begin

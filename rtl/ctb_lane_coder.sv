@@ -17,7 +17,7 @@ module ctb_lane_coder
   output logic [5:0]            l7_length
 );
 
-  // The code leaves MSB-aligned in 48 bits. The marker bit and the k low
+  // The code leaves MSB-aligned in CODE_LIMIT bits. The marker bit and the k low
   // bits of MErrval are moved down by the q leading zeros.
   logic [PIXEL_BITS-1:0] quotient;
   logic                  escape;

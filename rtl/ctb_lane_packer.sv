@@ -21,7 +21,7 @@ module ctb_lane_packer
 
   localparam int SPILL_BITS = ACCUMULATOR_BITS - WORD_BITS;
 
-  // The accumulator holds the row's stream MSB first from bit 111, fill bits
+  // The accumulator holds the row's stream MSB first from its top bit, fill bits
   // of it. A full top word leaves at the next step. After a row's last code
   // the rest leaves as one or two words, padded with zeros. empty marks an
   // accumulator whose content is stale, which spares it a reset.

@@ -78,11 +78,14 @@ module ctb_lane_window
 
   // Column decodes
   logic [8:0] position;
+  logic [8:1] position_after;
   logic       column_from6;
   logic       column_from9;
   logic       column_low4;
   logic       north_end;
 
+  // One-hot column 0 to 8 of the row; column 0 is row_start itself
+  assign position    = {position_after, row_start};
   assign column_low4 = |position[3:0];
 
   // ---------------------------------------------------------------------------
@@ -191,27 +194,27 @@ module ctb_lane_window
 
   always_ff @(posedge clk_pipe) begin
     if (!rst_n) begin
-      column       <= '0;
-      position     <= 9'd1;
-      column_from6 <= 1'b0;
-      column_from9 <= 1'b0;
-      phase        <= 2'd0;
-      row_start    <= 1'b1;
-      parity       <= 1'b0;
-      row_one      <= 1'b0;
-      north_valid  <= 1'b0;
-      read_entry   <= 10'd2;
-      write_entry  <= 10'd2;
+      column         <= '0;
+      position_after <= '0;
+      column_from6   <= 1'b0;
+      column_from9   <= 1'b0;
+      phase          <= 2'd0;
+      row_start      <= 1'b1;
+      parity         <= 1'b0;
+      row_one        <= 1'b0;
+      north_valid    <= 1'b0;
+      read_entry     <= 10'd2;
+      write_entry    <= 10'd2;
     end else if (l1_valid) begin
       if (l1_last) begin
-        column       <= '0;
-        position     <= 9'd1;
-        column_from6 <= 1'b0;
-        column_from9 <= 1'b0;
-        phase        <= 2'd0;
-        row_start    <= 1'b1;
-        read_entry   <= 10'd2;
-        write_entry  <= 10'd2;
+        column         <= '0;
+        position_after <= '0;
+        column_from6   <= 1'b0;
+        column_from9   <= 1'b0;
+        phase          <= 2'd0;
+        row_start      <= 1'b1;
+        read_entry     <= 10'd2;
+        write_entry    <= 10'd2;
         if (l1_image_last) begin
           parity      <= 1'b0;
           row_one     <= 1'b0;
@@ -222,12 +225,12 @@ module ctb_lane_window
           north_valid <= row_one;
         end
       end else begin
-        column       <= column + 11'd1;
-        position     <= position << 1;
-        column_from6 <= column_from6 | position[5];
-        column_from9 <= column_from9 | position[8];
-        phase        <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
-        row_start    <= 1'b0;
+        column         <= column + 11'd1;
+        position_after <= position[7:0];
+        column_from6   <= column_from6 | position[5];
+        column_from9   <= column_from9 | position[8];
+        phase          <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+        row_start      <= 1'b0;
         if (phase == 2'd2) begin
           read_entry <= read_entry + 10'd1;
         end

@@ -20,9 +20,9 @@ package ctb_pkg;
   localparam int A_INIT           = 64;
   localparam int N_INIT           = 1;
   localparam int N_RESET          = 64;
-  localparam int CODE_LIMIT       = 48;
-  localparam int ESCAPE_ZEROS     = 35;
-  localparam int ACCUMULATOR_BITS = 112;
+  localparam int CODE_LIMIT       = 24;
+  localparam int ESCAPE_ZEROS     = 11;
+  localparam int ACCUMULATOR_BITS = 88;
 
   // Framing
   localparam int FRAME_WORDS_MAX  = 182;

@@ -126,6 +126,8 @@ module ctb_regs (
   // Stream registers
   // ---------------------------------------------------------------------------
   logic [1:0]       ctrl_enable;
+  logic [1:0]       ctrl_commit;
+  logic [1:0]       snapshot_commit;
   logic [1:0][10:0] half_width;
   logic [1:0][15:0] mac_da_hi;
   logic [1:0][31:0] mac_da_lo;
@@ -164,11 +166,18 @@ module ctb_regs (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ctrl_enable[s] <= 1'b0;
+        ctrl_commit[s] <= 1'b0;
         half_width[s]  <= HALF_WIDTH_RESET;
         subtype[s]     <= SUBTYPE_RESET;
       end else begin
         if (write_select[REG_CTRL]) begin
           ctrl_enable[s] <= access_wdata[0];
+        end
+        // A COMMIT written in the cycle of a frame_start stays set for the next one
+        if (write_select[REG_CTRL] && access_wdata[1]) begin
+          ctrl_commit[s] <= 1'b1;
+        end else if (snapshot_take[s]) begin
+          ctrl_commit[s] <= 1'b0;
         end
         if (write_select[REG_WIDTH]) begin
           half_width[s] <= half_width_write;
@@ -255,25 +264,39 @@ module ctb_regs (
     // -------------------------------------------------------------------------
     // Snapshot
     // -------------------------------------------------------------------------
-    // Pending snapshot, taken with the frame_start beat; copied into a slot
-    // when the unpacker opens the image. Data only, so no reset.
+    // Pending snapshot, taken with the frame_start beat while COMMIT is set;
+    // copied into a slot when the unpacker opens the image. Only the enable
+    // bit has a reset: the fields are read only from an enabled snapshot.
     localparam int SNAPSHOT_BITS = 1 + 11 + 48 + 48 + 16 + 64 + 8 + 32;
 
     logic [SNAPSHOT_BITS-1:0] pending;
     logic [SNAPSHOT_BITS-1:0] live;
+    logic                     pending_enable;
+
+    assign snapshot_commit[s] = snapshot_take[s] & ctrl_commit[s];
 
     assign live = {ctrl_enable[s], half_width[s], mac_da_hi[s], mac_da_lo[s], mac_sa_hi[s],
                    mac_sa_lo[s], vlan_tci[s], stream_id_hi[s], stream_id_lo[s], subtype[s],
                    present_offset[s]};
 
-    ctb_gated_register #(.WIDTH(SNAPSHOT_BITS), .RESET(0)) u_pending (
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending_enable <= 1'b0;
+      end else if (snapshot_commit[s]) begin
+        pending_enable <= ctrl_enable[s];
+      end
+    end
+
+    ctb_gated_register #(.WIDTH(SNAPSHOT_BITS-1), .RESET(0)) u_pending (
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (snapshot_take[s]),
-      .d       (live),
-      .q       (pending)
+      .enable  (snapshot_commit[s]),
+      .d       (live[SNAPSHOT_BITS-2:0]),
+      .q       (pending[SNAPSHOT_BITS-2:0])
     );
+
+    assign pending[SNAPSHOT_BITS-1] = pending_enable;
 
     assign snapshot_enable[s]     = pending[SNAPSHOT_BITS-1];
     assign snapshot_half_width[s] = pending[SNAPSHOT_BITS-2 -: 11];
@@ -308,7 +331,7 @@ module ctb_regs (
       read_value = CONFIG_VALUE;
     end else if (stream_hit) begin
       unique case (register_offset)
-        REG_CTRL:           read_value = {31'h0, ctrl_enable[stream_select]};
+        REG_CTRL:           read_value = {30'h0, ctrl_commit[stream_select], ctrl_enable[stream_select]};
         REG_WIDTH:          read_value = {20'h0, half_width[stream_select], 1'b0};
         REG_MAC_DA_HI:      read_value = {16'h0, mac_da_hi[stream_select]};
         REG_MAC_DA_LO:      read_value = mac_da_lo[stream_select];

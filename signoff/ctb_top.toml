@@ -72,12 +72,6 @@ reason = "every beat of a frame is full (specification, section 4.3)"
 # Clock-domain crossings
 # ---------------------------------------------------------------------------
 [[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "hresetn"]
-modes  = ["shift"]
-reason = "in test mode ctb_reset_sync passes the port reset straight through, so scan controls the resets"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "hresetn"]
 modes  = ["func"]

@@ -8,7 +8,7 @@ module ctb_tb;
   // -------------------------------------------------------------------------
   // Vector formats (tests/cases, written by model/make_cases.py)
   // -------------------------------------------------------------------------
-  localparam int CMD_DEPTH        = 32768;
+  localparam int CMD_DEPTH        = 65536;
   localparam int LINE_DEPTH       = 1024;
   localparam int WORD_DEPTH       = 16384;
   localparam int CFG_DEPTH        = 64;
@@ -23,6 +23,11 @@ module ctb_tb;
   localparam int KIND_RESUME      = 7;
   localparam int KIND_MEASURE     = 8;
   localparam int KIND_MAC_HOLD    = 9;
+  localparam int KIND_REGISTER    = 10;
+  localparam int KIND_CORE_PULSE  = 11;
+
+  localparam int REGISTER_WRITE   = 0;
+  localparam int REGISTER_EXPECT  = 1;
 
   localparam int OP_OPEN          = 1;
   localparam int OP_CLOSE         = 2;
@@ -59,6 +64,8 @@ module ctb_tb;
   localparam logic [11:0] IMAGES_SENT      = 12'h2C;
   localparam logic [11:0] IMAGES_ABORTED   = 12'h30;
   localparam logic [31:0] ID_VALUE         = 32'h4354_4201;
+  localparam logic [31:0] CTRL_ENABLE      = 32'h1;
+  localparam logic [31:0] CTRL_COMMIT      = 32'h2;
 
   localparam int MAC_READY_ALWAYS = 0;
   localparam int MAC_READY_RANDOM = 1;
@@ -445,10 +452,30 @@ module ctb_tb;
     ahb_resp_last     <= ahb_resp;
   end
 
+  // A bus that holds ahb_readyout low for more than HANG_CYCLES hclk cycles hangs
+  localparam int HANG_CYCLES = 200;
+
+  int readyout_low_run = 0;
+  int readyout_low_max = 0;
+
+  always @(posedge hclk) begin
+    if (hresetn && ahb_readyout === 1'b0) begin
+      readyout_low_run <= readyout_low_run + 1;
+      if (readyout_low_run + 1 > readyout_low_max)
+        readyout_low_max <= readyout_low_run + 1;
+      if (readyout_low_run + 1 == HANG_CYCLES + 1)
+        fail($sformatf("ahb_readyout low for more than %0d hclk cycles", HANG_CYCLES));
+    end else begin
+      readyout_low_run <= 0;
+    end
+  end
+
   // -------------------------------------------------------------------------
   // Stream register programming
   // -------------------------------------------------------------------------
-  int config_post [2][16];
+  localparam int POST_DEPTH = 64;
+
+  logic [51:0] config_post [2][POST_DEPTH];
   int config_head [2] = '{0, 0};
   int config_tail [2] = '{0, 0};
 
@@ -467,13 +494,13 @@ module ctb_tb;
     reg_write(stream_reg(s, STREAM_ID_LO),   cfg_stream_id(c)[31:0]);
     reg_write(stream_reg(s, SUBTYPE),        {24'h0, cfg_subtype(c)});
     reg_write(stream_reg(s, PRESENT_OFFSET), cfg_offset(c));
-    reg_write(stream_reg(s, CTRL),           {31'h0, cfg_enable(c)});
+    reg_write(stream_reg(s, CTRL),           CTRL_COMMIT | 32'(cfg_enable(c)));
     if (register_readback)
-      check_config(s, c, "configuration read back");
+      check_config(s, c, 1'b1, "configuration read back");
   endtask
 
-  task automatic check_config(int s, int c, string what);
-    reg_expect(stream_reg(s, CTRL),           {31'h0, cfg_enable(c)},          what);
+  task automatic check_config(int s, int c, logic commit, string what);
+    reg_expect(stream_reg(s, CTRL),           {30'h0, commit, cfg_enable(c)},  what);
     reg_expect(stream_reg(s, WIDTH),          {20'h0, cfg_width(c)},           what);
     reg_expect(stream_reg(s, MAC_DA_HI),      {16'h0, cfg_mac_da(c)[47:32]},   what);
     reg_expect(stream_reg(s, MAC_DA_LO),      cfg_mac_da(c)[31:0],             what);
@@ -486,11 +513,20 @@ module ctb_tb;
     reg_expect(stream_reg(s, PRESENT_OFFSET), cfg_offset(c),                   what);
   endtask
 
+  // Posts of one stream are served in order: whole configurations, single writes and reads
   task automatic config_server(int s);
+    logic [51:0] post;
     forever begin
       while (config_head[s] == config_tail[s])
         @(negedge hclk);
-      write_config(s, config_post[s][config_tail[s] % 16]);
+      post = config_post[s][config_tail[s] % POST_DEPTH];
+      if (int'(post[51:48]) == KIND_CONFIG)
+        write_config(s, int'(post[7:0]));
+      else if (int'(post[47:40]) == REGISTER_WRITE)
+        reg_write(stream_reg(s, {4'h0, post[39:32]}), post[31:0]);
+      else
+        reg_expect(stream_reg(s, {4'h0, post[39:32]}), post[31:0],
+                   $sformatf("stream %0d register read at command %0d", s, config_tail[s]));
       config_tail[s]++;
     end
   endtask
@@ -602,10 +638,18 @@ module ctb_tb;
           driver_parked[s] = 1'b0;
           index++;
         end
-        KIND_CONFIG: begin
+        KIND_CONFIG,
+        KIND_REGISTER: begin
           idle_sensor(s);
-          config_post[s][config_head[s] % 16] = int'(command[7:0]);
+          if (config_head[s] - config_tail[s] >= POST_DEPTH)
+            fail($sformatf("stream %0d: more than %0d register posts waiting", s, POST_DEPTH));
+          config_post[s][config_head[s] % POST_DEPTH] = command;
           config_head[s]++;
+          index++;
+        end
+        KIND_CORE_PULSE: begin
+          idle_sensor(s);
+          core_reset_pulse(int'(command[31:0]));
           index++;
         end
         KIND_CONFIG_WAIT: begin
@@ -698,6 +742,13 @@ module ctb_tb;
     last_activity = cycle;
   endfunction
 
+  int     lines_queued_max = 0;
+
+  always @(posedge clk_core)
+    for (int s = 0; s < 2; s++)
+      if (closed[s] - checked[s] > lines_queued_max)
+        lines_queued_max = closed[s] - checked[s];
+
   longint sensor_stall_cycles = 0;
   longint mac_stall_cycles    = 0;
   int     sensor_stall_run [2] = '{0, 0};
@@ -764,6 +815,7 @@ module ctb_tb;
   int          aborted_count [2] = '{0, 0};
   int          latency_max   = -1;
   int          latency_lines = 0;
+  int          closing_words_max = 0;
   int          previous_stream   = -1;
   longint      previous_decision = 0;
   int          round_robin_turns = 0;
@@ -953,6 +1005,8 @@ module ctb_tb;
       latency_lines++;
       if (latency > latency_max)
         latency_max = latency;
+      if (n0 + n1 > closing_words_max)
+        closing_words_max = n0 + n1;
     end
 
     checked[s]++;
@@ -1028,29 +1082,33 @@ module ctb_tb;
   // -------------------------------------------------------------------------
   // Register checks of the register_writes run
   // -------------------------------------------------------------------------
+  task automatic check_reset_values(string what);
+    reg_expect(REG_ID, ID_VALUE, what);
+    reg_expect(REG_CONFIG, 32'(LANES_PER_SENSOR), what);
+    for (int s = 0; s < 2; s++) begin
+      reg_expect(stream_reg(s, CTRL),           32'h0,      what);
+      reg_expect(stream_reg(s, WIDTH),          32'h0F00,   what);
+      reg_expect(stream_reg(s, MAC_DA_HI),      32'h0,      what);
+      reg_expect(stream_reg(s, MAC_DA_LO),      32'h0,      what);
+      reg_expect(stream_reg(s, MAC_SA_HI),      32'h0,      what);
+      reg_expect(stream_reg(s, MAC_SA_LO),      32'h0,      what);
+      reg_expect(stream_reg(s, VLAN_TCI),       32'h0,      what);
+      reg_expect(stream_reg(s, STREAM_ID_HI),   32'h0,      what);
+      reg_expect(stream_reg(s, STREAM_ID_LO),   32'h0,      what);
+      reg_expect(stream_reg(s, SUBTYPE),        32'h3,      what);
+      reg_expect(stream_reg(s, PRESENT_OFFSET), 32'h0,      what);
+      reg_expect(stream_reg(s, IMAGES_SENT),    32'h0,      what);
+      reg_expect(stream_reg(s, IMAGES_ABORTED), 32'h0,      what);
+    end
+  endtask
+
   task automatic check_register_map();
     logic [11:0] unmapped [7] = '{12'h008, 12'h0FC, 12'h134, 12'h13C, 12'h174, 12'h180, 12'hFFC};
     logic [31:0] value;
     logic        error;
     logic        aborted;
 
-    reg_expect(REG_ID, ID_VALUE, "ID");
-    reg_expect(REG_CONFIG, 32'(LANES_PER_SENSOR), "CONFIG");
-    for (int s = 0; s < 2; s++) begin
-      reg_expect(stream_reg(s, CTRL),           32'h0,      "reset value");
-      reg_expect(stream_reg(s, WIDTH),          32'h0F00,   "reset value");
-      reg_expect(stream_reg(s, MAC_DA_HI),      32'h0,      "reset value");
-      reg_expect(stream_reg(s, MAC_DA_LO),      32'h0,      "reset value");
-      reg_expect(stream_reg(s, MAC_SA_HI),      32'h0,      "reset value");
-      reg_expect(stream_reg(s, MAC_SA_LO),      32'h0,      "reset value");
-      reg_expect(stream_reg(s, VLAN_TCI),       32'h0,      "reset value");
-      reg_expect(stream_reg(s, STREAM_ID_HI),   32'h0,      "reset value");
-      reg_expect(stream_reg(s, STREAM_ID_LO),   32'h0,      "reset value");
-      reg_expect(stream_reg(s, SUBTYPE),        32'h3,      "reset value");
-      reg_expect(stream_reg(s, PRESENT_OFFSET), 32'h0,      "reset value");
-      reg_expect(stream_reg(s, IMAGES_SENT),    32'h0,      "reset value");
-      reg_expect(stream_reg(s, IMAGES_ABORTED), 32'h0,      "reset value");
-    end
+    check_reset_values("reset value");
 
     // Bits not named read 0
     reg_write(stream_reg(1, MAC_DA_HI), 32'hFFFF_FFFF);
@@ -1059,8 +1117,14 @@ module ctb_tb;
     reg_expect(stream_reg(1, VLAN_TCI), 32'h0000_FFFF, "VLAN_TCI bits 31:16");
     reg_write(stream_reg(1, SUBTYPE), 32'hFFFF_FF5A);
     reg_expect(stream_reg(1, SUBTYPE), 32'h0000_005A, "SUBTYPE bits 31:8");
+    reg_write(stream_reg(1, CTRL), 32'hFFFF_FFFC);
+    reg_expect(stream_reg(1, CTRL), 32'h0, "CTRL bits 31:2");
+
+    // COMMIT is set by a write of 1 and kept by a write of 0
     reg_write(stream_reg(1, CTRL), 32'hFFFF_FFFE);
-    reg_expect(stream_reg(1, CTRL), 32'h0, "CTRL bits 31:1");
+    reg_expect(stream_reg(1, CTRL), CTRL_COMMIT, "CTRL.COMMIT after a write of 1");
+    reg_write(stream_reg(1, CTRL), 32'h0);
+    reg_expect(stream_reg(1, CTRL), CTRL_COMMIT, "CTRL.COMMIT after a write of 0");
 
     // WIDTH limits and bit 0
     reg_write(stream_reg(0, WIDTH), 32'd3841);
@@ -1326,15 +1390,109 @@ module ctb_tb;
     reg_expect(stream_reg(0, IMAGES_SENT), 32'h0, "counter after the core reset");
     reg_expect(stream_reg(1, IMAGES_SENT), 32'h0, "counter after the core reset");
 
-    frame_sequence      = '{0, 0};
-    segment       = '{0, 0};
-    cursor0       = '{0, 0};
-    cursor1       = '{0, 0};
-    sent_count    = '{0, 0};
-    aborted_count = '{0, 0};
+    restart_frame_checks();
     @(posedge clk_core);
     core_reset_window = 1'b0;
     core_reset_done   = 1'b1;
+  endtask
+
+  // Checker state back to its reset values, as after every core reset
+  function automatic void restart_frame_checks();
+    frame_sequence = '{0, 0};
+    segment        = '{0, 0};
+    cursor0        = '{0, 0};
+    cursor1        = '{0, 0};
+    sent_count     = '{0, 0};
+    aborted_count  = '{0, 0};
+  endfunction
+
+  // A core reset pulse driven from stream 0's commands, with both streams drained at a barrier and
+  // every lane's pipeline gate closed. The register file has then been idle for thousands of cycles.
+  int core_pulses = 0;
+
+  task automatic core_reset_pulse(int low_cycles);
+    repeat (64) @(negedge clk_core);
+    core_reset_window = 1'b1;
+    #0.3;
+    rst_core_n = 1'b0;
+    repeat (low_cycles) @(posedge clk_core);
+    #0.3;
+    rst_core_n = 1'b1;
+    repeat (8) @(posedge clk_core);
+    restart_frame_checks();
+    core_reset_window = 1'b0;
+    core_pulses++;
+    repeat (12) @(posedge hclk);
+    check_reset_values($sformatf("register after a core reset of %0d cycles", low_cycles));
+  endtask
+
+  // Short core reset pulses (three clk_core cycles, inside one hclk period) at several places in an
+  // access, timed from its address phase: before the request reaches the register file, while it
+  // is served, and after the acknowledge but before the bridge has seen it. Each access must end,
+  // apply whole or not at all, and leave the bus working.
+  localparam int SWEEP_PLACES = 36;
+
+  task automatic core_reset_access_sweep();
+    logic        write;
+    logic [11:0] address = stream_reg(0, VLAN_TCI);
+    logic [31:0] held;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] after;
+    logic        error;
+    logic        aborted;
+    int          edges;
+    real         delay;
+    int          outcome [2][2] = '{'{0, 0}, '{0, 0}};
+
+    core_reset_window = 1'b1;
+    for (int place = 0; place < SWEEP_PLACES; place++) begin
+      write  = place % 2;
+      edges  = (place / 2) % 6;
+      delay  = 0.1 + 0.5 * real'(place / 12);
+      held = 32'h0000_0A00 | 32'(place);
+      value  = 32'h0000_B000 | 32'(place);
+      reg_write(address, held);
+
+      ahb_lock();
+      fork
+        ahb_access(1'b0, write, address, 3'd2, value, rdata, error, aborted);
+        begin
+          @(negedge hclk);
+          @(posedge hclk);
+          repeat (edges) @(posedge hclk);
+          #(delay);
+          rst_core_n = 1'b0;
+          #(3.0 * period_ns);
+          rst_core_n = 1'b1;
+        end
+      join
+      ahb_unlock();
+      if (aborted)
+        fail($sformatf("access at pulse place %0d aborted", place));
+      outcome[write][error]++;
+
+      // The register file was reset: the write is either taken after the reset or lost with it
+      repeat (12) @(posedge hclk);
+      reg_read(address, after);
+      if (write && error && after !== 32'h0)
+        fail($sformatf("pulse place %0d: write ended with ERROR but VLAN_TCI reads 0x%08h", place, after));
+      if (write && !error && after !== 32'h0 && after !== value)
+        fail($sformatf("pulse place %0d: write ended with OKAY and VLAN_TCI reads 0x%08h", place, after));
+      if (!write && !error && rdata !== held && rdata !== 32'h0)
+        fail($sformatf("pulse place %0d: read ended with OKAY and returned 0x%08h", place, rdata));
+      if (!write && after !== 32'h0)
+        fail($sformatf("pulse place %0d: VLAN_TCI reads 0x%08h after the reset", place, after));
+
+      // Later accesses work, and nothing of the cut access arrives late
+      reg_write(address, 32'h0000_5000 | 32'(place));
+      repeat (50) @(posedge hclk);
+      reg_expect(address, 32'h0000_5000 | 32'(place), $sformatf("write after pulse place %0d", place));
+      reg_expect(REG_ID, ID_VALUE, $sformatf("ID after pulse place %0d", place));
+    end
+    core_reset_window = 1'b0;
+    $display("core reset pulses in an access: writes %0d OKAY, %0d ERROR; reads %0d OKAY, %0d ERROR",
+             outcome[1][0], outcome[1][1], outcome[0][0], outcome[0][1]);
   endtask
 
   // Second core reset, with the streams idle: a read in flight and a read in the first cycle after.
@@ -1433,7 +1591,7 @@ module ctb_tb;
     reg_read(stream_reg(0, MAC_SA_LO), after_reset);
     if (after_reset !== old_sa && after_reset !== 32'h1357_9BDF)
       fail($sformatf("write cut by the hclk reset left MAC_SA_LO at 0x%08h", after_reset));
-    check_config(1, line_config(line_at(1, 0)), "stream 1 registers after the hclk reset");
+    check_config(1, line_config(line_at(1, 0)), 1'b0, "stream 1 registers after the hclk reset");
 
     // Read in flight, then a read in the first cycle after the reset
     ahb_lock();
@@ -1581,8 +1739,10 @@ module ctb_tb;
       reg_expect(stream_reg(s, IMAGES_ABORTED), 32'(aborted_count[s]),
                  $sformatf("stream %0d IMAGES_ABORTED", s));
     end
-    if (test == "core_reset")
+    if (test == "core_reset") begin
       core_reset_read_sequence();
+      core_reset_access_sweep();
+    end
     if (test == "hclk_reset")
       test_mode_reset_sequence();
 
@@ -1602,6 +1762,8 @@ module ctb_tb;
     $display("cycles with sen* valid and not ready %0d (longest run %0d), with mac_tvalid and not mac_tready %0d",
              sensor_stall_cycles, sensor_stall_max, mac_stall_cycles);
     $display("frames sent with both streams ready %0d", round_robin_turns);
+    $display("lines queued at most %0d, ahb_readyout low at most %0d hclk cycles", lines_queued_max,
+             readyout_low_max);
     $display("FIGURE cycles %0d", cycle);
 
     if (test == "workload") begin
@@ -1615,7 +1777,8 @@ module ctb_tb;
       $display("FIGURE line_close_latency_cycles %0d", latency_max);
     end
     if (test == "close_boundary") begin
-      $display("line close latency %0d cycles, largest over %0d lines", latency_max, latency_lines);
+      $display("line close latency %0d cycles, largest over %0d lines; largest closing frame %0d words",
+               latency_max, latency_lines, closing_words_max);
       if (latency_lines == 0)
         fail("no line sent with the other stream idle");
       else if (latency_max > LATENCY_MAX)
@@ -1627,6 +1790,11 @@ module ctb_tb;
       fail($sformatf("round robin decided with both streams ready only %0d times", round_robin_turns));
     if (test == "short_lines" && sensor_stall_max < 2000)
       fail($sformatf("no sensor held off by the MAC (longest stall %0d cycles)", sensor_stall_max));
+    if (test == "core_reset" && core_pulses != 2)
+      fail($sformatf("%0d core reset pulses between rows, expected 2", core_pulses));
+    if (test == "back_pressure" && sensor_stall_max < 20000)
+      fail($sformatf("no sensor held off by the line descriptors behind the MAC hold (longest stall %0d cycles)",
+                     sensor_stall_max));
     if (test == "stalls" && sensor_stall_max < 500)
       fail($sformatf("no sensor held off by a full frame queue (longest stall %0d cycles)", sensor_stall_max));
 

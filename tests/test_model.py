@@ -10,11 +10,13 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 import ctb_model                                                      # noqa: E402
-from ctb_model import (CODE_LIMIT, FRAME_WORDS_MAX, HEADER_BYTES, Beat, ConfigWrite,  # noqa: E402
-                       CoreReset, LaneCoder, StreamConfig, beats_from_bytes, beats_of_frame,
-                       clamp_width, frame_bytes, image_beats, raw12_bytes, run_stream,
-                       segment_line)
-from ctb_decoder import DecodeError, decode_frames, decode_lines, parse_frame  # noqa: E402
+from ctb_model import (CODE_LIMIT, ESCAPE_ZEROS, FRAME_WORDS_MAX, HEADER_BYTES,  # noqa: E402
+                       PIXEL_MAX, REG_CTRL, REG_MAC_DA_HI, REG_MAC_DA_LO, REG_WIDTH, WORD_BITS,
+                       Beat, ConfigWrite, CoreReset, LaneCoder, RegisterWrite, StreamConfig,
+                       beats_from_bytes, beats_of_frame, clamp_width, code_bits, frame_bytes,
+                       image_beats, raw12_bytes, run_stream, segment_line)
+from ctb_decoder import (BitReader, DecodeError, decode_frames, decode_lines,  # noqa: E402
+                         parse_frame, read_code)
 import make_cases                                                     # noqa: E402
 
 CASES_DIR = Path(__file__).resolve().parent / "cases"
@@ -116,6 +118,36 @@ def test_escape_codes_reached(monkeypatch):
     lines = code_image(rows)
     assert max(lengths) == CODE_LIMIT
     assert decode_lines(lines) == [rows]
+
+
+def test_code_limit_24():
+    # LIMIT 24 with 12-bit pixels: the escape follows 11 zeros
+    assert (CODE_LIMIT, ESCAPE_ZEROS) == (24, 11)
+    assert code_bits(10, 0) == (1, 11)
+    assert code_bits(11, 0) == ((1 << 12) | 10, 24)
+    assert code_bits(2815, 8) == ((1 << 8) | 255, 19)
+    assert code_bits(2816, 8) == ((1 << 12) | 2815, 24)
+    assert code_bits(4095, 9) == ((1 << 9) | 511, 17)
+
+
+def test_longest_code_is_24_bits():
+    lengths = {code_bits(merrval, k)[1] for k in range(13) for merrval in range(PIXEL_MAX + 1)}
+    assert max(lengths) == 24
+    assert min(lengths) == 1
+
+
+def test_escape_by_hand():
+    # First pixel: context 0 with A = 64, N = 1, so k = 6; Errval 352 gives MErrval 704 = 11 << 6
+    word = (0b000000000001 << 12 | 703) << (WORD_BITS - 24)
+    assert LaneCoder().code_row([352], True) == [word]
+    assert read_code(BitReader([word]), 6) == 704
+    assert LaneCoder().code_row([351], True) == [(0b00000000001 << 6 | 62) << (WORD_BITS - 17)]
+
+
+def test_decoder_refuses_twelve_zeros():
+    with pytest.raises(DecodeError):
+        read_code(BitReader([1 << (WORD_BITS - 13)]), 0)
+    assert read_code(BitReader([1 << (WORD_BITS - 11)]), 0) == 10
 
 
 def test_contexts_restart_every_image():
@@ -263,6 +295,28 @@ def test_disabled_stream_and_snapshot():
     assert [line.config for line in result.lines] == [CONFIG, CONFIG, other]
 
 
+def test_snapshot_follows_commit():
+    row = list(range(64))
+    other = StreamConfig(**{**CONFIG.__dict__, "mac_da": 0x0A5C_1234_5678})
+    halves = [RegisterWrite(REG_MAC_DA_LO, other.mac_da & 0xFFFFFFFF)]
+    result = run_stream([ConfigWrite(CONFIG)] + line_beats(row, frame_start=1) + halves
+                        + line_beats(row, frame_end=1) + image_beats([row])
+                        + [RegisterWrite(REG_MAC_DA_HI, other.mac_da >> 32)] + image_beats([row])
+                        + [RegisterWrite(REG_CTRL, 3)] + image_beats([row]) + image_beats([row]))
+    assert [line.config.mac_da for line in result.lines] == [CONFIG.mac_da] * 4 + [other.mac_da] * 2
+    assert [line.config_index for line in result.lines][-1] is None
+
+
+def test_no_image_before_commit():
+    row = list(range(64))
+    setup = [RegisterWrite(REG_WIDTH, 64), RegisterWrite(REG_CTRL, 1)]
+    result = run_stream(setup + image_beats([row])
+                        + [RegisterWrite(REG_CTRL, 2)] + image_beats([row])
+                        + [RegisterWrite(REG_CTRL, 3)] + image_beats([row]))
+    assert summary(result) == [(0, 0, 32, True, True, False)]
+    assert result.lines[0].config.width == 64
+
+
 def test_core_reset_clears_registers():
     row = list(range(64))
     result = run_stream([ConfigWrite(CONFIG)] + line_beats(row, frame_start=1) + [CoreReset()]
@@ -387,7 +441,7 @@ def test_long_tail_rows_end_in_two_words():
             if lengths[-1] == CODE_LIMIT and make_cases.held_bits(lengths) >= 60:
                 tails += 1
                 assert len(words) == (sum(lengths) + 63) // 64
-                assert sum(lengths) % 64 >= 44
+                assert sum(lengths) % 64 >= 60 + CODE_LIMIT - 64
     assert tails >= 2
     assert decode_lines(code_image(rows)) == [rows]
 
@@ -408,6 +462,23 @@ def test_committed_cases_match_generator(build, tmp_path):
     assert len(written) == 7
     for path in written:
         assert path.read_text() == (CASES_DIR / path.name).read_text(), path.name
+
+
+def test_escape_rows_end_in_escapes():
+    case = make_cases.case_short_lines()
+    endings = 0
+    for items in case.streams:
+        for line in run_stream(items).lines:
+            if line.config.width == 48:
+                endings += sum(lengths[-1] == CODE_LIMIT for lengths in line.code_lengths)
+    assert endings >= 10
+
+
+def test_close_boundary_tails():
+    case = make_cases.case_close_boundary()
+    tails = [make_cases.tail_words(line) for line in run_stream(case.streams[0]).lines]
+    assert not case.streams[1]
+    assert max(tails) >= 130
 
 
 def test_unpacker_faults_end_lines_on_marked_pair():
