@@ -25,9 +25,9 @@ Tag     Failing case                        Severity  Fix                       
 ======  ==================================  ========  ==================================  ===========================  =====
 DR-01   Full-width lines at 6 to 9 bits a   High      Pre-close mark 205 pairs before     +test=close_boundary, and    open
         pixel fill a frame 10 to 200                  the line's end closes the open      line_close_latency_cycles
-        cycles before the line's end. It              frame. The bound is stated for      of +test=workload
-        holds mac_* for up to 189 beats,              lines whose last 410 pixels code
-        and the closing frame starts 130              to at most 182 words
+        cycles before the line's end. It              frame. With the code limit of       of +test=workload
+        holds mac_* for up to 189 beats,              DR-15 the bound holds for every
+        and the closing frame starts 130              line
         to 200 cycles after the last pixel            (specification, section 8.3)
 DR-02   A line of 390 words closes a frame  High      Line descriptor in two parts: line  +test=dense_lines, frames    open
         near pair 900, but the line number            start (number, image start,         checked field by field
@@ -91,7 +91,53 @@ DR-13   The latency budget left out the     Medium    Lane allowance of 10 cycle
         words
 ======  ==================================  ========  ==================================  ===========================  =====
 
-2. State at commit 493b69e
+2. Second review
+================
+
+The plan was reviewed a second time by working cases through it alone, without running anything.
+Each case below holds for the plan as written. For each, a directed check was added to the named
+run and run on the design. Three were already handled by the RTL (DR-14, DR-17, DR-18). The checks
+of DR-15, DR-16 and DR-19 failed or could not be met as the RTL stood, and the RTL was changed at
+the cause.
+
+======  ==================================  ========  ==================================  ===========================  =====
+Tag     Failing case                        Severity  Fix                                 Covered by                   State
+======  ==================================  ========  ==================================  ===========================  =====
+DR-14   A clk_core reset between two rows,  Medium    Every clock gate in front of        +test=core_reset (pulses     open
+        with the lanes drained, leaves a              registers with a reset also opens   of 3 and 40 cycles between
+        lane behind its closed clock gate             while the synchronised reset is     rows, register file idle)
+        unreset: the next image is coded              low (lane pipeline, register
+        from a stale row count, and idle              file). Already in the RTL
+        registers keep their values
+DR-15   Codes of up to 48 bits let a        High      Codes limited to 24 bits (escape    +test=close_boundary with    open
+        line's last 410 pixels need 307               after 11 zeros). A line's last      lines from a longest-code
+        words, so a full frame stands in              410 pixels then need at most 176    search, and
+        front of the closing frame, and               words with those in flight, and     line_close_latency_cycles
+        the 20-cycle bound held only                  48 bits a cycle stay below the
+        under a condition that the                    output rate (specification,
+        requirement does not contain                  sections 3.4 and 8.3)
+DR-16   rst_core_n low for three cycles     Medium    The bridge judges xfer_available    +test=core_reset (36 pulses  open
+        between two hclk edges while the              in its wait for the acknowledge     of 3 cycles at places in
+        bridge waits: the access could                only from the third hclk edge on,   an AHB access), and the
+        hang, and as built, a write that              so a sample from before the         bus-hang watchdog of every
+        the register file took after the              register file saw the request       run
+        reset ended with ERROR                        cannot end a transfer that it
+                                                      takes (specification, section 7)
+DR-17   Line descriptors without flow       High      Line events pass through a FIFO     +test=back_pressure (150     open
+        control overflow behind a held                with a ready, and the unpacker      flat lines of 640 pixels
+        MAC when lines code to a few                  takes a beat only while it has      behind a 30,000-cycle MAC
+        words each                                    room. Already in the RTL            hold), +test=short_lines
+DR-18   The first AHB transfer after        Medium    Address phases at the two edges     +test=hclk_reset             open
+        hresetn rises is lost while the               after hresetn rises are held and
+        bridge is still in reset                      served with wait states. Already
+                                                      in the RTL
+DR-19   A frame_start between the two       Medium    CTRL.COMMIT: a frame_start takes    +test=register_writes        open
+        writes of MAC_DA or STREAM_ID                 the snapshot only while COMMIT is
+        puts old and new halves into one              set, and clears it (specification,
+        snapshot for a whole image                    section 6.4)
+======  ==================================  ========  ==================================  ===========================  =====
+
+3. State at commit 493b69e
 ==========================
 
 Every covering run of the table passes on the RTL (signoff design and bench at ctb_top and

@@ -655,7 +655,8 @@ Run                        What it tests                                        
 +test=back_pressure        Widths from 2 to 3,840, across the pre-close            FB-FN-01, FB-FN-02,
                            threshold (408 to 414), under MAC back-pressure with    IF-MC-01, IF-MC-02,
                            both streams active. Round robin, counter reads while   IF-OR-04, IF-OR-07,
-                           images end                                              FA-FN-01
+                           images end. 150 flat lines of 640 pixels behind a       FA-FN-01, DR-17
+                           30,000-cycle MAC hold
 +test=stalls               Random source and sink stalls in every pipeline state   IF-OR-01, DR-10
 +test=unpacker_faults      CRC error, byte count and pixel count faults, a fault   UP-FN-02 to
                            on the last line, a fault followed by a lost            UP-FN-05, DR-06
@@ -663,21 +664,26 @@ Run                        What it tests                                        
 +test=frame_start_abort    frame_start inside a line and between the lines of an   UP-FN-06, FA-FN-02,
                            open image, with the counters                           DR-07
 +test=core_reset           rst_core_n alone in mid-traffic, with an AHB access in  CK-RS-01, IF-RS-01
-                           flight, and an access in the first cycle after the      to IF-RS-03, DR-08
-                           reset ends
+                           flight, and an access in the first cycle after the      to IF-RS-03,
+                           reset ends. Pulses of 3 and 40 cycles between rows      CK-RS-03, DR-08,
+                           with the lanes drained, and 36 pulses of 3 cycles at    DR-14, DR-16
+                           places in an AHB access
 +test=hclk_reset           hresetn alone in the same cases                         CK-RS-02, IF-RS-04,
                                                                                    DR-08
 +test=register_writes      Header registers and WIDTH written during images,       RG-FN-01 to
-                           WIDTH limits, CTRL.ENABLE at 0, and the register map,   RG-FN-03, IF-RG-01
-                           reset values, sizes, alignment, unmapped and            to IF-RG-05,
-                           read-only addresses and wait states                     IF-OR-06, DR-05
+                           WIDTH limits, CTRL.ENABLE at 0, and the register map,   RG-FN-04, IF-RG-01
+                           reset values, sizes, alignment, unmapped and            to IF-RG-06,
+                           read-only addresses and wait states. Halves of MAC_DA   IF-OR-06, DR-05,
+                           and STREAM_ID written around a frame_start without      DR-19
+                           COMMIT, and CTRL.COMMIT read back
 +test=dense_lines          Noise lines of more than 2 x 182 words, words of both   IF-OR-05,
                            lanes offered at 181 words                              DR-02, DR-03
 +test=back_to_back_images  Six back-to-back images, each decoded by the model,     LN-FN-06, LN-TM-01,
                            including flat ones that hit one context on             IF-OR-02, DR-04
                            consecutive pixels
-+test=close_boundary       Lines with a 182-word boundary in the last 410 pixels,  CTB-TM-02, DR-01
-                           the other stream idle
++test=close_boundary       Lines whose last 410 pixels code to the most words a    CTB-TM-02, DR-01,
+                           greedy search with the model finds, the other stream    DR-15
+                           idle
 +test=short_lines          Many one-pair lines behind a held MAC (event channel    UP-FN-01 to
                            full), last beats with keep 0x1, 0x3 and 0x7 in good    UP-FN-05,
                            and faulty lines, rows ending in two words under        FA-FN-01
