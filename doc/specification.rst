@@ -700,6 +700,16 @@ The register_writes run also drives pipelined AHB-Lite transfers with a second s
 the hclk_reset run checks the bridge reset in test mode. Every run fails on a gap in mac_tvalid
 inside a frame (IF-MC-02).
 
+A second bench, ctb_lane_tb, drives one ctb_lane through its own ports and compares every word on
+cw_* with the model's. Its runs are lane_rows (rows of 1 to 1,920 pixels, short rows after long
+ones), lane_gaps (random px_valid gaps, most often right after a row's last pixel, and cw_ready low
+40% of the time), lane_images (23 back-to-back images under long cw_ready holds) and lane_reset (a
+reset in the middle of a row with words in flight, and one right after an image's last pixel). It
+counts for coverage and mutants at the lane level, and gate-level runs do not include it. Its rows
+are never longer than the same-colour row two above, since section 3.2 defines no neighbour b past
+the end of row y-2 and the model refuses such rows. The window takes row y-2 as extended by its last
+pixel there, and no run tests that case.
+
 LANES_PER_SENSOR = 1 (finding DR-11) is not built, so no run covers it (section 10).
 
 11.2 Model and decoder

@@ -54,6 +54,12 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name  = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
 
+# The lane's own bench: rows of different lengths, px_valid gaps, cw_ready back-pressure, resets
+[[extra_bench]]
+top      = "ctb_lane_tb"
+files    = ["tb/ctb_lane_tb.sv"]
+plusargs = ["+test=lane_rows", "+test=lane_gaps", "+test=lane_images", "+test=lane_reset"]
+
 # ---------------------------------------------------------------------------
 # Netlist rules
 # ---------------------------------------------------------------------------
