@@ -113,11 +113,14 @@ eco:   $(foreach level,$(LEVELS),$(B)/$(level)/eco.odb)
 final: $(foreach level,$(LEVELS),$(B)/$(level)/final.odb)
 gds:   $(foreach level,$(LEVELS),$(B)/$(level)/final.gds)
 
+# The top's tree has a trunk of its own for the lanes
+cts_script = $(if $(filter ctb_top,$(1)),flow/cts_top.tcl,flow/cts.tcl)
+
 $(B)/%/cts.stamp: FORCE | $(B)/%/place.odb
-	@$(STAMP) $@ $(B)/$*/place.odb flow/cts.tcl $(OPEN) constraints/$*.func.sdc LEVEL=$*
+	@$(STAMP) $@ $(B)/$*/place.odb $(call cts_script,$*) $(OPEN) constraints/$*.func.sdc LEVEL=$*
 
 $(B)/%/cts.odb: $(B)/%/cts.stamp
-	$(call run,LEVEL=$* $(OPENROAD) flow/cts.tcl,$(B)/$*/cts.log)
+	$(call run,LEVEL=$* $(OPENROAD) $(call cts_script,$*),$(B)/$*/cts.log)
 	@grep "^stage\|^cts:\|^vt_cap" $(B)/$*/cts.log
 
 $(B)/%/grt.stamp: FORCE | $(B)/%/cts.odb
