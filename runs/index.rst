@@ -23,4 +23,7 @@ R04    eb55bc2   ctb_lane  route       +81.3       0          -2.9      0       
 R04    eb55bc2   ctb_lane  final       +75.9       0          +9.8      0         0      1,169.1    r04_lane_first_pass.rst
 R05    eb55bc2   ctb_top   cts         +53.8       0          +0.6      \-        \-     5,439.3    r05_top_tree_and_global_route.rst
 R05    eb55bc2   ctb_top   grt         +38.2       0          +4.6      0         \-     5,467.2    r05_top_tree_and_global_route.rst
+R06    721d7a3   ctb_lane  placement   +143.2      0          +3.3      \-        \-     1,021.8    r06_lane_signoff.rst
+R06    721d7a3   ctb_lane  route       +96.6       0          +7.7      0         0      1,102.8    r06_lane_signoff.rst
+R06    721d7a3   ctb_lane  sign-off    +89.5       0          +7.7      0         0      1,065.1    r06_lane_signoff.rst
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================

@@ -2,15 +2,15 @@ name,figure,value
 ctb_lane,bench_cycles,24500
 ctb_lane,bench_line_close_latency_cycles,17
 ctb_lane,bench_sensor_pixels_per_cycle,1.984
-ctb_lane,cell_area_um2,1131.42
+ctb_lane,cell_area_um2,1065.13
 ctb_lane,core_area_um2,7121.48
 ctb_lane,die_area_um2,7318.48
 ctb_lane,excepted_endpoints,0
 ctb_lane,exceptions,4
-ctb_lane,hold_slack_ns,0.009842
+ctb_lane,hold_slack_ns,0.007732
 ctb_lane,period_ns,1.25
-ctb_lane,power_mw,11.303
-ctb_lane,setup_slack_ns,0.075856
-ctb_lane,synth_cells,7749
-ctb_lane,timed_endpoints,5202
-ctb_lane,wire_length_um,44041.8
+ctb_lane,power_mw,11.1626
+ctb_lane,setup_slack_ns,0.089506
+ctb_lane,synth_cells,7261
+ctb_lane,timed_endpoints,5004
+ctb_lane,wire_length_um,41780.4
