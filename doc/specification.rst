@@ -604,30 +604,30 @@ half rate) would give one pixel a cycle per sensor, below the throughput goal of
 therefore assumes two lanes per sensor, and the parameter appears only in the frame header.
 
 The counts below are mapped cells of the synthesized netlists, before scan insertion, from the
-flow's synthesis (flow/synth.tcl) at SS. The lane's figures are from its RTL of commit 3947944, the
-top's from commit 6573f17.
+flow's synthesis (flow/synth.tcl) at SS, of the RTL of commit 1e0c553 (run R06 and the top's run
+R07).
 
 ==========================  =========  ============  ============  ============  ============
 Unit                        Instances  Estimate,     Estimate,     Measured,     Measured,
                                        each          total         each          total
 ==========================  =========  ============  ============  ============  ============
-Neighbour window            4          800           3,200         1,763         7,052
-Predictor and quantiser     4          900           3,600         577           2,308
-Context and table wrapper   4          2,400         9,600         1,511         6,044
-Coder                       4          1,100         4,400         495           1,980
-Packer                      4          2,200         8,800         1,216         4,864
-Output FIFO, control,       4          1,350         5,400         2,215         8,860
+Neighbour window            4          800           3,200         1,768         7,072
+Predictor and quantiser     4          900           3,600         600           2,400
+Context and table wrapper   4          2,400         9,600         1,524         6,096
+Coder                       4          1,100         4,400         379           1,516
+Packer                      4          2,200         8,800         818           3,272
+Output FIFO, control,       4          1,350         5,400         2,200         8,800
 line buffer wrapper
-Coder lane (ctb_lane)       4          8,750         35,000        7,777         31,108
-Unpacker                    2          1,500         3,000         1,727         3,453
-Frame builder               2          4,500         9,000         8,852         17,703
+Coder lane (ctb_lane)       4          8,750         35,000        7,289         29,156
+Unpacker                    2          1,500         3,000         1,739         3,478
+Frame builder               2          4,500         9,000         8,447         16,894
 Frame arbiter               1          1,000         1,000         1,418         1,418
-Registers and AHB bridge    1          2,000         2,000         5,260         5,260
-ctb_top, own cells          1          15,000        15,000        27,843        27,843
-Total                                                50,000                      58,951
+Registers and AHB bridge    1          2,000         2,000         5,337         5,337
+ctb_top, own cells          1          15,000        15,000        27,127        27,127
+Total                                                50,000                      56,283
 ==========================  =========  ============  ============  ============  ============
 
-The total is 18% above the estimate. Two units take most of the difference. Each frame builder
+The total is 13% above the estimate. Two units take most of the difference. Each frame builder
 holds four 256-bit registers (two gather registers and the two halves of the read-data register)
 with their muxes, against three in the estimate. The register file holds the live configuration and
 two snapshot slots per stream (1,900 flops), so that a queued image keeps its header fields
