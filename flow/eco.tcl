@@ -62,33 +62,50 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# New, resized and moved cells
+# New, resized and moved cells, and the nets on their pins
 set eco_cells 0
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {![dict exists $before $name] || [dict get $before $name] ne $now} {
     incr eco_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
 }
 global_route -end_incremental
 check_placement
 global_connect
 
-# Every signal wire is routed again along the kept guides. Rerouting only the touched nets stopped
-# after ten minutes with DRT-1231 (a pin with no access point) on a net that the ECO had not touched.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+# Only the touched nets are routed again, along the kept guides. A reroute of a few nets can stop
+# with DRT-1231 (a pin with no access point) on a net that the ECO did not touch; every signal wire
+# is then routed again, which takes as long as the first detailed route.
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
   }
+  return $count
 }
-puts "eco: $eco_cells new, resized or moved cells, $rerouted nets rerouted"
 
-detailed_route -droute_end_iter $route(end_iteration) -output_drc $out/reports/eco.drc.rpt -verbose 1
+set rerouted [destroy_wires [dict values $touched]]
+puts "eco: $eco_cells new, resized or moved cells, $rerouted nets rerouted"
+if {[catch {detailed_route -droute_end_iter $route(end_iteration) -output_drc $out/reports/eco.drc.rpt -verbose 1} message]} {
+  puts "eco: routing the touched nets stopped ($message), routing every signal net again"
+  set signal_nets [lsearch -all -inline -not -exact [lmap net [$block getNets] {expr {[$net isSpecial] ? "" : $net}}] ""]
+  set rerouted [destroy_wires $signal_nets]
+  puts "eco: $rerouted nets rerouted"
+  detailed_route -droute_end_iter $route(end_iteration) -output_drc $out/reports/eco.drc.rpt -verbose 1
+}
 set markers [drt::detailed_route_num_drvs]
 write_db $out/eco.odb
 
