@@ -56,7 +56,7 @@ module ctb_frame_builder (
   localparam logic [3:0] LANES_FIELD     = 4'(ctb_pkg::LANES_PER_SENSOR);
 
   localparam int EVENT_BITS = 36;
-  localparam int FRAME_BITS = 89;
+  localparam int FRAME_BITS = 86;
 
   // ---------------------------------------------------------------------------
   // Channel registers from the lanes
@@ -158,7 +158,7 @@ module ctb_frame_builder (
   logic                  close_preclose;
   logic                  close;
   logic [3:0]            close_flags;
-  logic [10:0]           close_length;
+  logic [7:0]            close_length;
   logic                  close_empty;
   logic [FRAME_BITS-1:0] close_frame;
 
@@ -208,7 +208,8 @@ module ctb_frame_builder (
 
   // Flags: bit 0 image start, 1 image end, 2 error, 3 line end
   assign close_flags  = {close_line, close_line & end_error, close_line & end_image, line_first};
-  assign close_length = 11'd14 + {words_next, 3'b000};
+  // The length is 14 + 8 n bytes, so only its bits 10:3 are stored
+  assign close_length = words_next + 8'd1;
   assign close_empty  = ~(frame_holds | word_take[0] | word_take[1]);
   assign close_frame  = {close_empty,
                          line_slot,
@@ -315,13 +316,13 @@ module ctb_frame_builder (
 
   assign frame_n0      = frame[7:0];
   assign frame_n1      = frame[15:8];
-  assign frame_length  = frame[26:16];
-  assign frame_line    = frame[42:27];
-  assign frame_flags   = frame[46:43];
-  assign frame_segment = frame[54:47];
-  assign frame_time    = frame[86:55];
-  assign frame_slot    = frame[87];
-  assign frame_empty   = frame[88];
+  assign frame_length  = {frame[23:16], 3'b110};
+  assign frame_line    = frame[39:24];
+  assign frame_flags   = frame[43:40];
+  assign frame_segment = frame[51:44];
+  assign frame_time    = frame[83:52];
+  assign frame_slot    = frame[84];
+  assign frame_empty   = frame[85];
 
   // ---------------------------------------------------------------------------
   // Gather registers
