@@ -770,3 +770,26 @@ This specification, in its first form as the block's plan, was reviewed against 
 before design work started, and was corrected for each finding. The findings, their failing cases,
 fixes and the runs that cover them are listed in the design review (Perovskite-CTB design review,
 section 1).
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit a900867. The first full pass through the flow (the lane's run R06 and the
+top's run R07) and the second review of the plan called for the last changes before it, which are
+listed in the following table.
+
+=====================================================  ==========================================
+Change                                                 Reason
+=====================================================  ==========================================
+Codes limited to 24 bits (section 3.4)                 Design review, DR-15
+CTRL.COMMIT for the snapshot (section 6.4)             Design review, DR-19
+Bridge judges xfer_available from the third hclk edge  Failing test, +test=core_reset (DR-16)
+of its wait (section 7)
+Window's column 0 taken from row_start                 Sign-off's rtl check on the lane, run R04
+Frame FIFO stores bits 10:3 of the frame length        Sign-off's rtl check on the top, run R07
+=====================================================  ==========================================
+
+After commit a900867 an RTL change needs a reason from a run's report, a review finding or a failing
+test, named in its commit message. The last change of the table was made after the top of run R07
+had been built, so the top's database of that run holds the RTL of commit 1e0c553, and the next
+pass rebuilds it from the frozen RTL.
