@@ -26,4 +26,10 @@ R05    eb55bc2   ctb_top   grt         +38.2       0          +4.6      0       
 R06    721d7a3   ctb_lane  placement   +143.2      0          +3.3      \-        \-     1,021.8    r06_lane_signoff.rst
 R06    721d7a3   ctb_lane  route       +96.6       0          +7.7      0         0      1,102.8    r06_lane_signoff.rst
 R06    721d7a3   ctb_lane  sign-off    +89.5       0          +7.7      0         0      1,065.1    r06_lane_signoff.rst
+R07    f721945   ctb_top   placement   +115.4      0          -4.5      \-        \-     4,554.6    r07_top_first_pass.rst
+R07    f721945   ctb_top   cts         +71.4       0          +1.4      \-        \-     4,921.4    r07_top_first_pass.rst
+R07    f721945   ctb_top   grt         +41.2       0          -4.4      0         \-     4,933.8    r07_top_first_pass.rst
+R07    f721945   ctb_top   route       +102.8      0          -9.4      0         0      4,933.8    r07_top_first_pass.rst
+R07    f721945   ctb_top   eco         \-          \-         \-        \-        331    \-         r07_top_first_pass.rst
+R07    f721945   ctb_top   sign-off    +93.5       0          -9.4      0         0      4,845.6    r07_top_first_pass.rst
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================

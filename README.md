@@ -7,42 +7,46 @@ AVTP frames on one 64-bit AXI4-Stream to a 25GBASE-T1 MAC. It is built for ASAP7
 levels: the coder lane `ctb_lane`, hardened once and placed four times, and the top `ctb_top` with
 the unpackers, frame builders, frame arbiter, AHB-Lite registers and two frame queues.
 
-![ctb_top placed](runs/place_ctb_top.png)
+![ctb_top routed](runs/route_ctb_top.png)
 
-The picture is the placed top of run R02 (commit db87fd9): four lane blocks
-along the north edge, the two frame queues in the east column and the top's logic in the south
-channel.
+The picture is the routed top of run R07 (flow of commit f721945, RTL of commit 1e0c553), drawn
+from its detailed-route stage: four lane blocks along the north edge, the two frame queues in the
+east column and the top's logic in the south channel.
 
 ## State
 
-The design is **not signed off**. RTL, model, bench, constraints and the flow exist at both levels.
-The lane has been taken to GDS and through full sign-off runs (R04): 25 checks pass, and clocks (one
-clock pin's slew) and rtl (231 registers of the neighbour window reported as differing from the RTL)
-fail and stand in signoff/pending. The top has been taken through its clock tree and global route
-(R05), meeting every stage margin; its detailed route, GDS and sign-off are open, and so are flat timing, the flat clock skew and the layer
-RC fit. The table gives each target of the requirements against its measured figure. R01 to R05 are
-the runs of runs/index.rst, each with its commit; "bench" is `signoff run --only design,bench` at
-ctb_top on commit 493b69e.
+The design is **not signed off**. The lane `ctb_lane` gives SIGNOFF PASS (run R06, commit 721d7a3).
+The top `ctb_top` has been built by make through detailed route (run R07). Its ECO stage stopped on
+331 DRC markers, so the routed database was taken to fill, extraction and GDS by hand, and a full
+sign-off run on it gave SIGNOFF FAIL. 26 checks pass (DRC, LVS, gatesim, equiv, crossings and the
+rest). Hold misses by up to 9.4 ps at FF, which the ECO was to repair. rtl fails because the frame FIFO held constant bits of the frame
+length, which synthesis removed. The RTL was changed for that in commit a900867, at which the RTL is
+frozen (specification, section 13), and the top has not yet been rebuilt from it.
+The layer RC target is missed, and so are two of the project's own checks on the routed top: the
+flat clock skew (107.9 ps at SS against 62.5 ps, set by the SRAMs' early clock) and flat timing
+(hold -11.8 ps); all three stand in signoff/pending. The table gives each target of the
+requirements against its measured figure, with the run that measured it (runs/index.rst gives each
+run's commit); "bench" is `signoff run --only design,bench` at ctb_top on commit a900867.
 
 | Target | Requirement | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Core clock | 800 MHz at SS, 35 ps setup and 8 ps hold uncertainty | lane signed-off timing +75.9 ps setup (SS), +9.8 ps hold (FF); top after global route +38.2 ps (SS), +4.6 ps hold (FF) | R04, R05 | lane met; top open |
-| Fabric clock | 200 MHz, asynchronous, 150 ps | constrained; crossings bounded at 1.25 ns | R02 early run | open: top not timed after routing |
-| Throughput | one pixel a cycle a lane (goal at least 1.95 a sensor) | 1.984 pixels a cycle a sensor | bench | met on RTL |
-| Line-close latency | at most 20 cycles | 17 cycles | bench | met on RTL |
-| Context update | reaches the lane's next pixel in the following cycle | back-to-back images with one context on consecutive pixels decode exactly; also on the lane's netlists (gatesim) | bench, R04 | met |
-| Modes | func, and scan shift at 100 MHz | lane: both modes pass slack at SS, TT and FF | R04 | lane met; top open |
-| Full scan | all flops on 16 chains | 7,376 top and 1,172 lane flops on 16 chains; shift simulation passed at placement | R02, own check | met at placement |
-| Port budgets | sensors 550 ps, gPTP 500 ps, MAC 600 ps, AHB-Lite 2.0 ns | written at mean clock arrival; early run passes sdc at both levels | R02 | open: top not timed after the tree |
-| SLVT share | at most 28% of cells | 2.0% flat, lane 2.1% routed, top 1.9% after global route | R04, R05 | met so far |
-| Utilization | 52%, 1.1 times as wide as tall | 52.7% flat after the top's tree and global route; core 251.8 by 229.0 um (ratio 1.10); lane box 67.9% (limit 70%) | R05, R04 | met at global route |
-| Pin edges | sensors west, MAC east, AHB-Lite, time and scan south | all pins on their edges | R02 floorplan check | met |
-| Signal layers | M1 to M7 | lane routed on M2 to M5 only | R04 | lane met; top open |
-| Static IR drop | 2% per rail (0.6% lane, 1.4% top) | lane 0.468% | R04 | lane met; top open |
-| Layer RC | wire capacitance within 5%, 90% of nets over 20 um within 15% | lane: placement +5.6% and 76.4%, global route +25.8% and 56.6% | R04 own check | missed: set_layer_rc not yet fitted |
-| Stage margins | synthesis 190, floorplan 150, placement 75, CTS 50, global route 25, detailed route 10 ps | lane +383.2, +371.2, +195.1, +67.7, +51.7, +81.3; top +351.6, +351.6, +104.5, +53.8, +38.2 | R04, R05 | lane met; top met through global route |
-| Cells | about 50,000 | 58,951 after synthesis (lane 7,777 four times, top 27,843) | specification section 10 | 18% over the estimate |
-| Sign-off | SIGNOFF PASS at every level | lane: 25 checks pass; clocks (one clock pin at 74.8 ps slew, limit 60) and rtl fail; top: function checks only | R04, bench | open |
+| Core clock | 800 MHz at SS, 35 ps setup and 8 ps hold uncertainty | lane +89.5 ps setup (SS), +7.7 ps hold (FF); top +93.5 ps setup (SS), -9.4 ps hold (FF) on the routed top without its ECO | R06, R07 | lane met; top hold open |
+| Fabric clock | 200 MHz, asynchronous, 150 ps | top: crossings (6 of 6) and sdc pass; hclk timed in the same slack check | R07 | open with the top's slack |
+| Throughput | one pixel a cycle a lane (goal at least 1.95 a sensor) | 1.984 pixels a cycle a sensor | bench | met on RTL and, at the lane, on its netlists |
+| Line-close latency | at most 20 cycles, MAC ready, other stream idle | 17 cycles on full-width lines; at most 18 on lines from a longest-code search | bench | met on RTL |
+| Context update | reaches the lane's next pixel in the following cycle | back-to-back images with one context on consecutive pixels decode exactly, on RTL and the lane's netlists | bench, R06 | met |
+| Modes | func, and scan shift at 100 MHz | lane: both modes pass slack at SS, TT and FF; top: setup passes in both modes at SS, TT and FF, hold misses in both | R06, R07 | lane met; top hold open |
+| Full scan and clock gating | all flops on 16 chains | 1,123 flops on 2 chains in each lane, 7,408 at the top on 8 (7 on clk_core, 1 on hclk), 16 chains in all; shift simulation through all 16 chains of the final netlists, 0 mismatches | R07, own check | met |
+| Port budgets | sensors 550 ps, gPTP 500 ps, MAC 600 ps, AHB-Lite 2.0 ns | written at mean clock arrival; sdc and constrained pass at both levels | R06, R07 | met |
+| SLVT share | at most 28% of cells | lane 2.0%, top 3.7%, 2.8% flat | R06, R07 | met |
+| Utilization | 52%, 1.1 times as wide as tall | 51.8% flat; core 250.8 by 227.9 um (ratio 1.10); lane box 67.0% (limit 70%) | R07 | met |
+| Pin edges | sensors west, MAC east; AHB-Lite, time and scan south | all pins on their edges | floorplan check in CI | met |
+| Signal layers | M1 to M7 | lane M2 to M5; top M2 to M7 | R06, R07 | met |
+| Static IR drop | 2% per rail (0.6% lane, 1.4% top) | lane 0.468%; top 0.43% | R06, R07 | met |
+| Layer RC | wire capacitance within 5%, 90% of nets over 20 um within 15% | lane: placement +4.6% and 74.0%, global route +24.6% and 60.0%; top: placement +5.1% and 62.9%, global route +20.7% and 53.1%; values fitted on the lane reach the total (-0.0%, -0.6%) but not the share (74.6%, 50.7%) | R06, R07 own check | missed, pending |
+| Stage margins | synthesis 190, floorplan 150, placement 75, CTS 50, global route 25, detailed route 10 ps | lane +383.0, +371.1, +143.2, +77.7, +81.7, +96.6; top +356.4, +356.4, +115.4, +71.4, +41.2, +102.8 | R06, R07 | met |
+| Cells | about 50,000 | 56,283 after synthesis (lane 7,289 four times, top 27,127) | specification section 10 | 13% over the estimate |
+| Sign-off | SIGNOFF PASS at every level | lane PASS (27 checks); top FAIL, 26 checks pass, slack (hold) and rtl fail | R06, R07 | open |
 
 ## Tools
 
