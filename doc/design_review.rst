@@ -137,10 +137,13 @@ DR-19   A frame_start between the two       Medium    CTRL.COMMIT: a frame_start
         snapshot for a whole image                    section 6.4)
 ======  ==================================  ========  ==================================  ===========================  =====
 
-3. State at commit 493b69e
+3. State at commit d9f5e46
 ==========================
 
-Every covering run of the table passes on the RTL (signoff design and bench at ctb_top and
-ctb_lane). The lane's final netlist passes every run in sign-off's gate-level check (run R04). The
-top has no final netlist yet, so the findings stay open until the runs pass on it. The utilization
-check of DR-09 passed at placement with 50.6% (run R02), and the lane box is used to 67.9% (run R04).
+Every covering run of both tables passes on the RTL of commit a900867 (signoff design and bench at
+ctb_top and ctb_lane). The lane's final netlist passes every run in sign-off's gate-level check
+(run R06). The top's final netlist of run R07, built from the RTL of commit 1e0c553, passes every run
+there as well, the directed cases of DR-14 to DR-19 among them. The frame FIFO change of commit
+a900867 came after that netlist, so the findings stay open until the runs pass on the top's netlist
+of the frozen RTL. The utilization check of DR-09 passed with 51.8% flat and a lane box used to
+67.0% (run R07).
