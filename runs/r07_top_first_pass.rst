@@ -89,10 +89,12 @@ rule) and the VDD and VSS rails, at the output pins of their BUFx12 root buffers
     bbox = (185.2060, 24.0390) - (185.2430, 24.0660) on Layer M2
 
 The three root buffers that were looked at had not moved in the ECO, and the same nets had routed
-clean in the first detailed route. Why the router then found no legal access to these pins under
-the wide rule was not found in this run. The next attempt keeps the clock nets' wires in the ECO,
-routes only signal nets again, and takes the non-default rule off any clock net that must be
-rerouted; it has not been written or run yet.
+clean in the first detailed route. A probe on the ECO's database took the non-default rule off the 55
+clock nets named in the markers, removed their wires and routed them again with 4 threads. After its
+first pass 162 violations were left, 35 of them M1 and 52 M2 spacing, so the wide rule alone is not
+the cause; the probe was stopped there. Why the router finds no legal access to these pins after the
+ECO was not found in this run. Keeping the clock nets' wires through the ECO, and routing only
+signal nets again, is the next attempt; it has not been written or run yet.
 
 4. Sign-off
 ===========
