@@ -2,7 +2,7 @@
 .. r07_top_first_pass.rst : run R07, the top from synthesis to GDS and sign-off
 .. ---------------------------------------------------------------------------
 
-===========================================================
+==========================================================
 R07 The top from synthesis to GDS, first full sign-off run
 ==========================================================
 
