@@ -117,7 +117,7 @@ gds:   $(foreach level,$(LEVELS),$(B)/$(level)/final.gds)
 cts_script = $(if $(filter ctb_top,$(1)),flow/cts_top.tcl,flow/cts.tcl)
 
 $(B)/%/cts.stamp: FORCE | $(B)/%/place.odb
-	@$(STAMP) $@ $(B)/$*/place.odb $(call cts_script,$*) $(OPEN) constraints/$*.func.sdc LEVEL=$*
+	@$(STAMP) $@ $(B)/$*/place.odb $(call cts_script,$*) flow/cts_finish.tcl $(OPEN) constraints/$*.func.sdc LEVEL=$*
 
 $(B)/%/cts.odb: $(B)/%/cts.stamp
 	$(call run,LEVEL=$* $(OPENROAD) $(call cts_script,$*),$(B)/$*/cts.log)

@@ -42,6 +42,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The clock network stays as routed. In the first top ECO the repairs resized and moved cells beside
+# the gated clocks' root buffers, and 331 spacing markers between those roots' wide-spaced wires and
+# the rails could not be routed away.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set_dont_touch [sta::find_net [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set clock_cells [[$iterm getInst] getName] 1
+    }
+  }
+}
+foreach name [dict keys $clock_cells] {
+  set_dont_touch [get_cells $name]
+}
+puts "eco: [dict size $clock_cells] clock cells and their nets kept as they are"
+
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin $margin(route) -max_utilization $place(max_util,$level)
@@ -83,8 +101,8 @@ check_placement
 global_connect
 
 # Only the touched nets are routed again, along the kept guides. A reroute of a few nets can stop
-# with DRT-1231 (a pin with no access point) on a net that the ECO did not touch; every signal wire
-# is then routed again, which takes as long as the first detailed route.
+# with DRT-1231 (a pin with no access point) on a net that the ECO did not touch. That net's wires go
+# too and the route starts again. After three such stops every wire but the clock's is routed again.
 proc destroy_wires {nets} {
   set count 0
   foreach net $nets {
@@ -97,14 +115,40 @@ proc destroy_wires {nets} {
   return $count
 }
 
+proc eco_route {} {
+  global route out
+  detailed_route -droute_end_iter $route(end_iteration) -output_drc $out/reports/eco.drc.rpt -verbose 1
+}
+
 set rerouted [destroy_wires [dict values $touched]]
 puts "eco: $eco_cells new, resized or moved cells, $rerouted nets rerouted"
-if {[catch {detailed_route -droute_end_iter $route(end_iteration) -output_drc $out/reports/eco.drc.rpt -verbose 1} message]} {
-  puts "eco: routing the touched nets stopped ($message), routing every signal net again"
-  set signal_nets [lsearch -all -inline -not -exact [lmap net [$block getNets] {expr {[$net isSpecial] ? "" : $net}}] ""]
-  set rerouted [destroy_wires $signal_nets]
-  puts "eco: $rerouted nets rerouted"
-  detailed_route -droute_end_iter $route(end_iteration) -output_drc $out/reports/eco.drc.rpt -verbose 1
+set attempt 0
+while {[catch eco_route message]} {
+  incr attempt
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name] || $attempt > 3} {
+    puts "eco: routing the touched nets stopped ($message), routing every signal net again"
+    set signal_nets {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        lappend signal_nets $net
+      }
+    }
+    puts "eco: [destroy_wires $signal_nets] nets rerouted"
+    eco_route
+    break
+  }
+  set split [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance for $pin_name in the router's message: $message"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  puts "eco: DRT-1231 on $pin_name, wires of [$net getName] removed, routing again"
+  destroy_wires [list $net]
 }
 set markers [drt::detailed_route_num_drvs]
 write_db $out/eco.odb

@@ -62,9 +62,11 @@ set scan(sync_first_stage) {\.stage1(\[\d+\])?\$}
 # Clock tree
 # ===========================================================================
 # Hold margin at FF in every repair from the tree on. The lane keeps more, since a lane timed flat
-# inside the top reads a few ps worse than alone.
+# inside the top reads a few ps worse than alone. The top lost 10 to 15 ps of hold between the tree
+# and the extracted route, because the tree's estimated insertion delay is about twice the extracted
+# one, so it keeps 15 ps.
 set cts(hold_margin_ps,ctb_lane)  10
-set cts(hold_margin_ps,ctb_top)   5
+set cts(hold_margin_ps,ctb_top)   15
 set cts(clock_bottom_layer)       M4
 # Registers further than this from their leaf buffer get a buffer of their own
 set cts(leaf_reach_um)            40
