@@ -594,6 +594,20 @@ later stages to take. They are first figures. Each is refined from the layer RC 
 stage-to-stage slack of the runs, and none is lowered below its figure here without a written reason
 in this section.
 
+9.8 Hold margin and ECO
+-----------------------
+
+Hold repair from the clock tree on keeps a margin at FF: 10 ps in the lane and 15 ps at the top.
+The lane keeps more than it needs alone, because its paths read a few ps worse when timed flat inside
+the top. The top first kept 5 ps and lost 10 to 15 ps of it between the clock tree and the extracted
+route, since the tree stage's wire estimates give about twice the extracted insertion delay (run
+R07).
+
+The ECO stage repairs what the extracted route still misses, on the routed database. It leaves the
+clock network as routed: clock nets and the cells that drive them are marked dont_touch, and
+unchanged cells are locked while new and resized ones are legalised. Only the nets on those cells
+are routed again.
+
 10. Sizing
 ==========
 
