@@ -150,7 +150,9 @@ $(B)/%/eco.odb: $(B)/%/eco.stamp
 $(B)/%/final.stamp: FORCE | $(B)/%/eco.odb
 	@$(STAMP) $@ $(B)/$*/eco.odb flow/final.tcl $(OPEN) constraints/$*.func.sdc LEVEL=$*
 
-$(B)/%/final.odb $(B)/%/final.def $(B)/%/final.v: $(B)/%/final.stamp
+# The DEF and netlist are written with the database and stand behind it; as targets of their own in one
+# pattern rule, make remade the lane's final stage on every run that also asked for its views
+$(B)/%/final.odb: $(B)/%/final.stamp
 	$(call run,LEVEL=$* $(OPENROAD) flow/final.tcl,$(B)/$*/final.log)
 	@grep "^stage" $(B)/$*/final.log
 
@@ -164,13 +166,13 @@ STREAM = $(KLAYOUT_PYTHON) flow/stream.py --tech $(B)/tech/tech.json \
   --lyt /opt/orfs/flow/platforms/asap7/KLayout/asap7.lyt --lyp /opt/orfs/flow/platforms/asap7/KLayout/asap7.lyp \
   --allow-empty 'fake.*'
 
-$(B)/ctb_lane/final.gds: $(B)/ctb_lane/final.def flow/stream.py
-	$(call run,$(STREAM) --def $< --top ctb_lane --macros fakeram7_2048x39 fakeregfile_128x64 \
+$(B)/ctb_lane/final.gds: $(B)/ctb_lane/final.odb flow/stream.py
+	$(call run,$(STREAM) --def $(B)/ctb_lane/final.def --top ctb_lane --macros fakeram7_2048x39 fakeregfile_128x64 \
 	  --out $@ --png $(B)/ctb_lane/final.png --png-width 200,$(B)/ctb_lane/stream.log)
 	@grep "^stream:" $(B)/ctb_lane/stream.log
 
-$(B)/ctb_top/final.gds: $(B)/ctb_top/final.def $(B)/ctb_lane/final.gds $(LANE_VIEWS) flow/stream.py
-	$(call run,$(STREAM) --def $< --top ctb_top --macros fakeram7_256x256 \
+$(B)/ctb_top/final.gds: $(B)/ctb_top/final.odb $(B)/ctb_lane/final.gds $(LANE_VIEWS) flow/stream.py
+	$(call run,$(STREAM) --def $(B)/ctb_top/final.def --top ctb_top --macros fakeram7_256x256 \
 	  --block ctb_lane $(B)/ctb_lane/views/ctb_lane.lef $(B)/ctb_lane/final.gds \
 	  --out $@ --png $(B)/ctb_top/final.png --png-width 500,$(B)/ctb_top/stream.log)
 	@grep "^stream:" $(B)/ctb_top/stream.log

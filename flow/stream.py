@@ -104,7 +104,10 @@ def main():
             errors += 1
     if errors:
         fail(f"{errors} errors, no GDS written")
-    written.write(arguments.out)
+    # Without dates, the same layout always streams to the same bytes
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    written.write(arguments.out, save_options)
     print(f"stream: {arguments.out} written, {written.cells()} cells")
 
     # Small picture of the whole level
