@@ -20,58 +20,58 @@ write during an image or a non-default setting. The runs named in the last colum
 specification, section 11. A finding stays open until that run or check has passed on the RTL and
 on the final netlist.
 
-======  ==================================  ========  ==================================  ===========================  =====
+======  ==================================  ========  ==================================  ===========================  ======
 Tag     Failing case                        Severity  Fix                                 Covered by                   State
-======  ==================================  ========  ==================================  ===========================  =====
-DR-01   Full-width lines at 6 to 9 bits a   High      Pre-close mark 205 pairs before     +test=close_boundary, and    open
+======  ==================================  ========  ==================================  ===========================  ======
+DR-01   Full-width lines at 6 to 9 bits a   High      Pre-close mark 205 pairs before     +test=close_boundary, and    closed
         pixel fill a frame 10 to 200                  the line's end closes the open      line_close_latency_cycles
         cycles before the line's end. It              frame. With the code limit of       of +test=workload
         holds mac_* for up to 189 beats,              DR-15 the bound holds for every
         and the closing frame starts 130              line
         to 200 cycles after the last pixel            (specification, section 8.3)
-DR-02   A line of 390 words closes a frame  High      Line descriptor in two parts: line  +test=dense_lines, frames    open
+DR-02   A line of 390 words closes a frame  High      Line descriptor in two parts: line  +test=dense_lines, frames    closed
         near pair 900, but the line number            start (number, image start,         checked field by field
         and first-beat time were to come              first-beat time, snapshot) and      against the model
         only at line end. Waiting breaks              line end (image end, error,
         the latency, and above 17 bits a              last-beat time)
         pixel the lane's queue region
         fills and the stream deadlocks
-DR-03   181 words pending and both lanes    High      A frame takes at most 182 words. A  +test=dense_lines, and the   open
+DR-03   181 words pending and both lanes    High      A frame takes at most 182 words. A  +test=dense_lines, and the   closed
         deliver a word in one cycle: 183              further word waits for the next     length check on every frame
         words, 1,502 payload bytes                    frame                               of every run
-DR-04   The lane sees only line ends, so    High      Mark px_image_last on every image   +test=back_to_back_images,   open
+DR-04   The lane sees only line ends, so    High      Mark px_image_last on every image   +test=back_to_back_images,   closed
         it never reinitialises its                    end. The lane counts rows itself    each image decoded by the
         contexts. Every image after the               and reinitialises in the 86 cycles  model
         first is coded from the previous              after that pixel passes L6, while
         image's contexts and does not                 the next image waits
         decode
-DR-05   MAC_DA or STREAM_ID rewritten in    Medium    Configuration snapshot at           +test=register_writes        open
+DR-05   MAC_DA or STREAM_ID rewritten in    Medium    Configuration snapshot at           +test=register_writes        closed
         image k. Image k+1 opens while                frame_start, carried with the line
         image k's closing frame is queued,            descriptors. Headers use the
         which leaves with the values of               snapshot
         image k+1
-DR-06   line_end, frame_end and crc_error   Medium    Discard starts only after a faulty  +test=unpacker_faults        open
+DR-06   line_end, frame_end and crc_error   Medium    Discard starts only after a faulty  +test=unpacker_faults        closed
         on one beat. Discarding up to the             line without frame_end, and ends    (fault on the last line,
         next frame_end drops all of image             at the line with frame_end or at a  fault then a lost
         k+1                                           frame_start beat                    frame_end)
-DR-07   frame_start cuts a line short. No   Medium    The partial pair is dropped and     +test=frame_start_abort,     open
+DR-07   frame_start cuts a line short. No   Medium    The partial pair is dropped and     +test=frame_start_abort,     closed
         px_last reaches the lanes, the                one zero pair with px_last and      with the counters
         packers join the two images'                  px_image_last closes the image
         codes, and IMAGES_SENT counts the             with error before frame_start is
         corrupt image                                 taken
-DR-08   A short rst_core_n pulse clears     Medium    Request raised only with the        +test=core_reset,            open
+DR-08   A short rst_core_n pulse clears     Medium    Request raised only with the        +test=core_reset,            closed
         the acknowledge while the request             synchronised acknowledge at 0. The  +test=hclk_reset
         is high: a write is applied twice,            core reset, seen in hclk as a
         or the next read returns stale                level, ends a waiting access with
         data with OKAY                                ERROR. After its reset the
                                                       register file takes a request only
                                                       after seeing it low
-DR-09   The core was sized from the flat    Medium    Utilization defined flat and        Utilization check            open
+DR-09   The core was sized from the flat    Medium    Utilization defined flat and        Utilization check            closed
         sum of cells, while sign-off's                measured by the project's own       (specification, section
         figure counts each lane box whole:            script. Lane box used to at most    11.4)
         63% at the top, 78% inside a 38 um            70%. Core about 250 um by 228 um
         lane
-DR-10   The kit's memory model changes its  High      256-bit read-data register in each  +test=stalls, gate-level     open
+DR-10   The kit's memory model changes its  High      256-bit read-data register in each  +test=stalls, gate-level     closed
         output at every enabled edge and              frame builder. Each memory wrapper  runs from random starts
         drives X with ce low: the queue               captures read data in the cycle
         loses three beats of every entry,             after the read, outside the
@@ -80,16 +80,16 @@ DR-10   The kit's memory model changes its  High      256-bit read-data register
 DR-11   With LANES_PER_SENSOR = 1 the west  Medium    LANES_PER_SENSOR is 2, and 1 is     None: the value 1 is not     n/a
         neighbour is the other colour                 not built (specification, section   built
                                                       10), so the case cannot arise
-DR-12   The kit's macro models OR written   High      The project's own models of the     Gate-level runs on the       open
+DR-12   The kit's macro models OR written   High      The project's own models of the     Gate-level runs on the       closed
         data into the stored word, drive X            three macros, named for sign-off    final netlist
         with ce low, and model the 1R1W
         table as one port
-DR-13   The latency budget left out the     Medium    Lane allowance of 10 cycles, 17 of  line_close_latency_cycles    open
+DR-13   The latency budget left out the     Medium    Lane allowance of 10 cycles, 17 of  line_close_latency_cycles    closed
         packer's second flush word. At                20 in total                         of +test=workload
         line end the accumulator can hold
         64 to 111 bits, which take two
         words
-======  ==================================  ========  ==================================  ===========================  =====
+======  ==================================  ========  ==================================  ===========================  ======
 
 2. Second review
 ================
@@ -100,50 +100,48 @@ run and run on the design. Three were already handled by the RTL (DR-14, DR-17, 
 of DR-15, DR-16 and DR-19 failed or could not be met as the RTL stood, and the RTL was changed at
 the cause.
 
-======  ==================================  ========  ==================================  ===========================  =====
+======  ==================================  ========  ==================================  ===========================  ======
 Tag     Failing case                        Severity  Fix                                 Covered by                   State
-======  ==================================  ========  ==================================  ===========================  =====
-DR-14   A clk_core reset between two rows,  Medium    Every clock gate in front of        +test=core_reset (pulses     open
+======  ==================================  ========  ==================================  ===========================  ======
+DR-14   A clk_core reset between two rows,  Medium    Every clock gate in front of        +test=core_reset (pulses     closed
         with the lanes drained, leaves a              registers with a reset also opens   of 3 and 40 cycles between
         lane behind its closed clock gate             while the synchronised reset is     rows, register file idle)
         unreset: the next image is coded              low (lane pipeline, register
         from a stale row count, and idle              file). Already in the RTL
         registers keep their values
-DR-15   Codes of up to 48 bits let a        High      Codes limited to 24 bits (escape    +test=close_boundary with    open
+DR-15   Codes of up to 48 bits let a        High      Codes limited to 24 bits (escape    +test=close_boundary with    closed
         line's last 410 pixels need 307               after 11 zeros). A line's last      lines from a longest-code
         words, so a full frame stands in              410 pixels then need at most 176    search, and
         front of the closing frame, and               words with those in flight, and     line_close_latency_cycles
         the 20-cycle bound held only                  48 bits a cycle stay below the
         under a condition that the                    output rate (specification,
         requirement does not contain                  sections 3.4 and 8.3)
-DR-16   rst_core_n low for three cycles     Medium    The bridge judges xfer_available    +test=core_reset (36 pulses  open
+DR-16   rst_core_n low for three cycles     Medium    The bridge judges xfer_available    +test=core_reset (36 pulses  closed
         between two hclk edges while the              in its wait for the acknowledge     of 3 cycles at places in
         bridge waits: the access could                only from the third hclk edge on,   an AHB access), and the
         hang, and as built, a write that              so a sample from before the         bus-hang watchdog of every
         the register file took after the              register file saw the request       run
         reset ended with ERROR                        cannot end a transfer that it
                                                       takes (specification, section 7)
-DR-17   Line descriptors without flow       High      Line events pass through a FIFO     +test=back_pressure (150     open
+DR-17   Line descriptors without flow       High      Line events pass through a FIFO     +test=back_pressure (150     closed
         control overflow behind a held                with a ready, and the unpacker      flat lines of 640 pixels
         MAC when lines code to a few                  takes a beat only while it has      behind a 30,000-cycle MAC
         words each                                    room. Already in the RTL            hold), +test=short_lines
-DR-18   The first AHB transfer after        Medium    Address phases at the two edges     +test=hclk_reset             open
+DR-18   The first AHB transfer after        Medium    Address phases at the two edges     +test=hclk_reset             closed
         hresetn rises is lost while the               after hresetn rises are held and
         bridge is still in reset                      served with wait states. Already
                                                       in the RTL
-DR-19   A frame_start between the two       Medium    CTRL.COMMIT: a frame_start takes    +test=register_writes        open
+DR-19   A frame_start between the two       Medium    CTRL.COMMIT: a frame_start takes    +test=register_writes        closed
         writes of MAC_DA or STREAM_ID                 the snapshot only while COMMIT is
         puts old and new halves into one              set, and clears it (specification,
         snapshot for a whole image                    section 6.4)
-======  ==================================  ========  ==================================  ===========================  =====
+======  ==================================  ========  ==================================  ===========================  ======
 
-3. State at commit d9f5e46
-==========================
+3. State after run R08
+======================
 
 Every covering run of both tables passes on the RTL of commit a900867 (signoff design and bench at
-ctb_top and ctb_lane). The lane's final netlist passes every run in sign-off's gate-level check
-(run R06). The top's final netlist of run R07, built from the RTL of commit 1e0c553, passes every run
-there as well, the directed cases of DR-14 to DR-19 among them. The frame FIFO change of commit
-a900867 came after that netlist, so the findings stay open until the runs pass on the top's netlist
-of the frozen RTL. The utilization check of DR-09 passed with 51.8% flat and a lane box used to
-67.0% (run R07).
+ctb_top and ctb_lane). Run R08 built both levels from that RTL, and sign-off's gate-level check
+passes every run on the final netlists of both levels, the directed cases of DR-14 to DR-19 among
+them. The utilization check of DR-09 passed with 52.2% flat and a lane box used to 67.0% (run R08).
+Every finding but DR-11, which does not apply, is therefore closed.

@@ -153,26 +153,37 @@ The kit's SRAM macros come with a LEF abstract and one Liberty view at TT (0.7 V
 timing figure through an SRAM pin at SS or FF therefore rests on that typical view, derated by 10%,
 and is an estimate. So is every power and IR drop figure that counts the SRAMs' powers.
 
-7. Figures not yet measured
-===========================
+7. Measured figures
+===================
 
-No layout run has been made yet. The figures below come from runs still to be made, and each will be
-entered with the run that gave it. Until then only the estimates of the specification (sections 9
-and 10) exist.
+The figures below were measured on run R08, which built both levels from the RTL frozen at commit
+a900867 and signed both off (Perovskite-CTB runs). Figures through an SRAM pin rest on the SRAMs'
+typical view and are estimates, as section 6 explains.
 
 =============================================  ==================================================
-Figure                                         From
+Figure                                         Value
 =============================================  ==================================================
-Die and core size, pin positions               Floorplan run
-Cell counts per unit, LANES_PER_SENSOR         First synthesis at full size
-Utilization, lane fill                         The project's utilization script on the placed
-                                               layout
-Chain lengths                                  Scan stitching
-Setup and hold slack, both modes, SS and FF    Sign-off and flat timing on the routed layouts
-Clock insertion delay and skew                 Clock tree run, the project's skew script
-Power                                          Workload run on the final netlist
-Static IR drop per level                       Sign-off on the routed layouts
-SLVT share                                     The project's count at each stage from placement
-Wire capacitance correlation                   Layer RC correlation on the routed layouts
-DRC and LVS                                    Sign-off on the final GDS
+Die, core                                      255.2 by 232.2 um, core 250.9 by 228.1 um
+Lane block                                     42 by 174 um, placed four times
+Cells after synthesis                          27,123 at the top and 7,289 in each lane
+Utilization, flat                              52.2%, lane box 67.0%
+Scan chains                                    8 in the lanes of 561 or 562 flops, 6 at the top
+                                               of 1,040 to 1,047 flops on clk_core, 1 of 90 on
+                                               hclk
+Setup slack at SS, func                        +65.5 ps at the top, +89.5 ps in the lane
+Hold slack at FF                               +4.4 ps at the top, +7.7 ps in the lane
+Port register skew, clk_core at SS             44.0 ps
+Clock arrival at the registers, flat           clk_core 310.0 to 381.5 ps at SS, 161.9 to 202.4 ps
+                                               at FF; hclk 73.3 to 73.7 ps at SS
+Power, workload at TT                          62.0 mW, of which 54.2 mW in the lane blocks
+                                               and frame queues (lanes as their own run gives
+                                               them, each queue at 2.5 mW)
+Static IR drop                                 0.425% at the top, 0.468% in the lane
+SLVT share                                     2.3% of all cells
+DRC and LVS                                    Pass on the final GDS
 =============================================  ==================================================
+
+The wire capacitance estimates of the flow do not yet meet the correlation target of the
+requirements, and the flat clock skew (107.9 ps at SS, the frame queues clocked early for the hold
+of their inputs) exceeds the block's own target of 5% of the period. Neither limits the block's
+timing, which is signed off on extracted parasitics.

@@ -748,8 +748,7 @@ of mutants that they catch.
 
 Targets that the sign-off command does not measure are checked by the project's own scripts, run by
 make signoff. They are listed in the following table. Their results are recorded with the runs
-(Perovskite-CTB runs); flat timing and the flat clock skew need the top's final netlist and have not
-run yet.
+(Perovskite-CTB runs, from run R07 on for the checks that need the top's final netlist).
 
 ========================  =========================================================================
 Check                     What it does
@@ -805,5 +804,5 @@ Frame FIFO stores bits 10:3 of the frame length        Sign-off's rtl check on t
 
 After commit a900867 an RTL change needs a reason from a run's report, a review finding or a failing
 test, named in its commit message. The last change of the table was made after the top of run R07
-had been built, so the top's database of that run holds the RTL of commit 1e0c553, and the next
-pass rebuilds it from the frozen RTL.
+had been built, so that run's database holds the RTL of commit 1e0c553. Run R08 rebuilt both levels
+from the frozen RTL.

@@ -32,4 +32,11 @@ R07    f721945   ctb_top   grt         +41.2       0          -4.4      0       
 R07    f721945   ctb_top   route       +102.8      0          -9.4      0         0      4,933.8    r07_top_first_pass.rst
 R07    f721945   ctb_top   eco         \-          \-         \-        \-        331    \-         r07_top_first_pass.rst
 R07    f721945   ctb_top   sign-off    +93.5       0          -9.4      0         0      4,845.6    r07_top_first_pass.rst
+R08    180f59a   ctb_lane  route       +96.6       0          +7.7      0         0      1,102.8    r08_signoff_both_levels.rst
+R08    180f59a   ctb_top   placement   +111.4      0          -4.9      \-        \-     4,556.7    r08_signoff_both_levels.rst
+R08    180f59a   ctb_top   cts         +59.3       0          +13.5     \-        \-     5,140.5    r08_signoff_both_levels.rst
+R08    180f59a   ctb_top   grt         +52.9       0          +10.4     0         \-     5,161.5    r08_signoff_both_levels.rst
+R08    180f59a   ctb_top   route       +83.3       0          +3.6      0         0      5,161.5    r08_signoff_both_levels.rst
+R08    180f59a   ctb_lane  sign-off    +89.5       0          +7.7      0         0      1,065.1    r08_signoff_both_levels.rst
+R08    180f59a   ctb_top   sign-off    +65.5       0          +4.4      0         0      5,073.2    r08_signoff_both_levels.rst
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================

@@ -9,6 +9,9 @@ set prefix   $::env(LAYER_RC_OUT)
 if {![file exists $database]} {
   error "missing database $database"
 }
+
+# Both databases hold a built tree. With ideal clocks the placement estimate left out every clock net.
+set ::clock_tree_built 1
 source flow/open.tcl
 open_design $database
 

@@ -9,44 +9,41 @@ the unpackers, frame builders, frame arbiter, AHB-Lite registers and two frame q
 
 ![ctb_top routed](runs/route_ctb_top.png)
 
-The picture is the routed top of run R07 (flow of commit f721945, RTL of commit 1e0c553), drawn
+The picture is the routed top of run R08 (flow of commit 180f59a, RTL of commit a900867), drawn
 from its detailed-route stage: four lane blocks along the north edge, the two frame queues in the
 east column and the top's logic in the south channel.
 
 ## State
 
-The design is **not signed off**. The lane `ctb_lane` gives SIGNOFF PASS (run R06, commit 721d7a3).
-The top `ctb_top` has been built by make through detailed route (run R07). Its ECO stage stopped on
-331 DRC markers, so the routed database was taken to fill, extraction and GDS by hand, and a full
-sign-off run on it gave SIGNOFF FAIL. 26 checks pass (DRC, LVS, gatesim, equiv, crossings and the
-rest). Hold misses by up to 9.4 ps at FF, which the ECO was to repair. rtl fails because the frame FIFO held constant bits of the frame
-length, which synthesis removed. The RTL was changed for that in commit a900867, at which the RTL is
-frozen (specification, section 13), and the top has not yet been rebuilt from it.
-The layer RC target is missed, and so are two of the project's own checks on the routed top: the
-flat clock skew (107.9 ps at SS against 62.5 ps, set by the SRAMs' early clock) and flat timing
-(hold -11.8 ps); all three stand in signoff/pending. The table gives each target of the
-requirements against its measured figure, with the run that measured it (runs/index.rst gives each
-run's commit); "bench" is `signoff run --only design,bench` at ctb_top on commit a900867.
+Both levels give **SIGNOFF PASS** in run R08, which rebuilt them with make from the RTL frozen at
+commit a900867 (flow of commit 180f59a, GDS of commit 6049559): `ctb_lane` with 27 checks and
+`ctb_top` with 29, both recorded in runs/signoff.csv. The design is not yet complete. The layer RC
+target of the requirements is missed, and so is the project's own flat clock skew target (107.9 ps
+at SS against 5% of the period, set mostly by the frame queues' early clock); both stand in
+signoff/pending. One drawn mutant survives at the top, in the frame FIFO's full flag, and no test
+catches it yet (run R08). The table gives each target of the requirements against its
+measured figure, with the run that measured it (runs/index.rst gives each run's commit); "bench" is
+`signoff run --only design,bench` at ctb_top on commit a900867.
 
 | Target | Requirement | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Core clock | 800 MHz at SS, 35 ps setup and 8 ps hold uncertainty | lane +89.5 ps setup (SS), +7.7 ps hold (FF); top +93.5 ps setup (SS), -9.4 ps hold (FF) on the routed top without its ECO | R06, R07 | lane met; top hold open |
-| Fabric clock | 200 MHz, asynchronous, 150 ps | top: crossings (6 of 6) and sdc pass; hclk timed in the same slack check | R07 | open with the top's slack |
-| Throughput | one pixel a cycle a lane (goal at least 1.95 a sensor) | 1.984 pixels a cycle a sensor | bench | met on RTL and, at the lane, on its netlists |
-| Line-close latency | at most 20 cycles, MAC ready, other stream idle | 17 cycles on full-width lines; at most 18 on lines from a longest-code search | bench | met on RTL |
-| Context update | reaches the lane's next pixel in the following cycle | back-to-back images with one context on consecutive pixels decode exactly, on RTL and the lane's netlists | bench, R06 | met |
-| Modes | func, and scan shift at 100 MHz | lane: both modes pass slack at SS, TT and FF; top: setup passes in both modes at SS, TT and FF, hold misses in both | R06, R07 | lane met; top hold open |
-| Full scan and clock gating | all flops on 16 chains | 1,123 flops on 2 chains in each lane, 7,408 at the top on 8 (7 on clk_core, 1 on hclk), 16 chains in all; shift simulation through all 16 chains of the final netlists, 0 mismatches | R07, own check | met |
-| Port budgets | sensors 550 ps, gPTP 500 ps, MAC 600 ps, AHB-Lite 2.0 ns | written at mean clock arrival; sdc and constrained pass at both levels | R06, R07 | met |
-| SLVT share | at most 28% of cells | lane 2.0%, top 3.7%, 2.8% flat | R06, R07 | met |
-| Utilization | 52%, 1.1 times as wide as tall | 51.8% flat; core 250.8 by 227.9 um (ratio 1.10); lane box 67.0% (limit 70%) | R07 | met |
+| Core clock | 800 MHz at SS, 35 ps setup and 8 ps hold uncertainty | lane +89.5 ps setup (SS), +7.7 ps hold (FF); top +65.5 ps setup (SS), +4.4 ps hold (FF); flat +78.3 ps setup, +4.4 ps hold | R08, own check | met |
+| Fabric clock | 200 MHz, asynchronous, 150 ps | top: crossings (6 of 6), sdc and slack pass, hclk port skew 2.0 ps | R08 | met |
+| Throughput | one pixel a cycle a lane (goal at least 1.95 a sensor) | 1.984 pixels a cycle a sensor | bench, R08 | met on RTL and the netlists of both levels |
+| Line-close latency | at most 20 cycles, MAC ready, other stream idle | 17 cycles on full-width lines; at most 18 on lines from a longest-code search | bench, R08 | met on RTL and the netlists of both levels |
+| Context update | reaches the lane's next pixel in the following cycle | back-to-back images with one context on consecutive pixels decode exactly, on RTL and the netlists of both levels | bench, R08 | met |
+| Modes | func, and scan shift at 100 MHz | both levels: setup and hold pass in both modes at SS, TT and FF | R08 | met |
+| Full scan and clock gating | all flops on 16 chains | 1,123 flops on 2 chains in each lane, 7,408 at the top on 8 (7 on clk_core, 1 on hclk), 16 chains in all; shift simulation through all 16 chains of the final netlists, 0 mismatches | R08, own check | met |
+| Port budgets | sensors 550 ps, gPTP 500 ps, MAC 600 ps, AHB-Lite 2.0 ns | written at mean clock arrival; sdc, constrained and port skew (44.0 ps, limit 62.5) pass at both levels | R08 | met |
+| SLVT share | at most 28% of cells | lane 2.0%, top 2.6%, 2.3% flat | R08 | met |
+| Utilization | 52%, 1.1 times as wide as tall | 52.2% flat; core 250.9 by 228.1 um (ratio 1.10); lane box 67.0% (limit 70%) | R08, own check | met |
 | Pin edges | sensors west, MAC east; AHB-Lite, time and scan south | all pins on their edges | floorplan check in CI | met |
-| Signal layers | M1 to M7 | lane M2 to M5; top M2 to M7 | R06, R07 | met |
-| Static IR drop | 2% per rail (0.6% lane, 1.4% top) | lane 0.468%; top 0.43% | R06, R07 | met |
-| Layer RC | wire capacitance within 5%, 90% of nets over 20 um within 15% | lane: placement +4.6% and 74.0%, global route +24.6% and 60.0%; top: placement +5.1% and 62.9%, global route +20.7% and 53.1%; values fitted on the lane reach the total (-0.0%, -0.6%) but not the share (74.6%, 50.7%) | R06, R07 own check | missed, pending |
-| Stage margins | synthesis 190, floorplan 150, placement 75, CTS 50, global route 25, detailed route 10 ps | lane +383.0, +371.1, +143.2, +77.7, +81.7, +96.6; top +356.4, +356.4, +115.4, +71.4, +41.2, +102.8 | R06, R07 | met |
-| Cells | about 50,000 | 56,283 after synthesis (lane 7,289 four times, top 27,127) | specification section 10 | 13% over the estimate |
-| Sign-off | SIGNOFF PASS at every level | lane PASS (27 checks); top FAIL, 26 checks pass, slack (hold) and rtl fail | R06, R07 | open |
+| Signal layers | M1 to M7 | lane M2 to M5; top M2 to M7 | R08 | met |
+| Static IR drop | 2% per rail (0.6% lane, 1.4% top) | lane 0.468%; top 0.425% | R08 | met |
+| Layer RC | wire capacitance within 5%, 90% of nets over 20 um within 15% | lane: placement +5.5% and 72.1%, global route +24.6% and 60.0%; top: placement +5.9% and 61.1%, global route +21.9% and 52.6%; layer values fitted on the lane bring all four totals within 5% (shares 74.8%, 60.7%, 65.5%, 55.4%) but are not yet in the flow | R08, own check | missed, pending |
+| Stage margins | synthesis 190, floorplan 150, placement 75, CTS 50, global route 25, detailed route 10 ps | lane +383.0, +371.1, +143.2, +77.7, +81.7, +96.6; top +356.4, +356.4, +111.4, +59.3, +52.9, +83.3 | R08 | met |
+| Cells | about 50,000 | 56,279 after synthesis of the frozen RTL (lane 7,289 four times, top 27,123) | R08 | 13% over the estimate |
+| Sign-off | SIGNOFF PASS at every level | lane PASS (27 checks), top PASS (29 checks) | R08 | met |
 
 ## Tools
 
@@ -85,5 +82,6 @@ deliberately bad inputs, and the floorplan and scan target check.
 | --- | --- |
 | `make place` | Synthesis, floorplan and placement of both levels |
 | `make signoff` | Every level to GDS, then the sign-off runs and the project's own checks |
+| `make views-handoff` | The hand-off views of the top: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC per mode |
 | `make ci` | The landing checks |
 | `make checks CHECK_STAGE=place` | The project's own checks on the placed levels |
