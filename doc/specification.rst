@@ -691,7 +691,11 @@ Run                        What it tests                                        
                            and STREAM_ID written around a frame_start without      DR-19
                            COMMIT, and CTRL.COMMIT read back
 +test=dense_lines          Noise lines of more than 2 x 182 words, words of both   IF-OR-05,
-                           lanes offered at 181 words                              DR-02, DR-03
+                           lanes offered at 181 words. Behind a 4,000-cycle MAC    DR-02, DR-03
+                           hold, short lines whose second full frame closes with
+                           three frames queued while the other lane's last word
+                           waits; each stream must close one such line with a
+                           one-word frame
 +test=back_to_back_images  Six back-to-back images, each decoded by the model,     LN-FN-06, LN-TM-01,
                            including flat ones that hit one context on             IF-OR-02, DR-04
                            consecutive pixels

@@ -807,6 +807,8 @@ module ctb_tb;
   longint      frame_first_cycle = 0;
   int          frames_seen       = 0;
   int          frames_full       = 0;
+  int          words_after_full [2] = '{0, 0};
+  bit          previous_full    [2] = '{1'b0, 1'b0};
   int          frame_sequence   [2]    = '{0, 0};
   int          segment    [2]    = '{0, 0};
   int          cursor0    [2]    = '{0, 0};
@@ -983,6 +985,11 @@ module ctb_tb;
     gptp     = closing ? end_time[s][line] : start_time[s][line];
     presented = 32'(gptp) + cfg_offset(c);
     expect_field(s, line, segment[s], "avtp_timestamp", frame_field(30, 4), 64'(presented));
+
+    // A line's last word that waited behind a full frame
+    if (closing && previous_full[s] && n0 + n1 == 1)
+      words_after_full[s]++;
+    previous_full[s] = !closing && n0 + n1 == FRAME_WORDS_MAX;
 
     frame_sequence[s]++;
     segment[s]++;
@@ -1786,6 +1793,9 @@ module ctb_tb;
     end
     if (test == "dense_lines" && frames_full == 0)
       fail("no frame of 182 words");
+    for (int s = 0; s < 2; s++)
+      if (test == "dense_lines" && words_after_full[s] == 0)
+        fail($sformatf("stream %0d: no line closed with one word after a full frame", s));
     if (test == "short_lines" && round_robin_turns < 10)
       fail($sformatf("round robin decided with both streams ready only %0d times", round_robin_turns));
     if (test == "short_lines" && sensor_stall_max < 2000)
