@@ -9,7 +9,8 @@ Perovskite-CTB runs
 Each run that decided something has a record in this folder. The table gives the stage each run
 reached and its figures at that stage: worst setup slack (WNS) and total negative slack (TNS) at SS,
 worst hold slack at FF, global-route overflow, DRC markers and standard-cell area (um2, macros and
-lane blocks aside). A dash marks a figure the run did not produce.
+lane blocks aside). A dash marks a figure the run did not produce. Run R09 ran with an uncommitted change
+to the layer values, which its record gives in full.
 
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================
 Run    Commit    Level     Stage       WNS (ps)    TNS (ps)   Hold      Overflow  DRC    Area       Record
@@ -39,4 +40,8 @@ R08    180f59a   ctb_top   grt         +52.9       0          +10.4     0       
 R08    180f59a   ctb_top   route       +83.3       0          +3.6      0         0      5,161.5    r08_signoff_both_levels.rst
 R08    180f59a   ctb_lane  sign-off    +89.5       0          +7.7      0         0      1,065.1    r08_signoff_both_levels.rst
 R08    180f59a   ctb_top   sign-off    +65.5       0          +4.4      0         0      5,073.2    r08_signoff_both_levels.rst
+R09    076328a   ctb_lane  route       +64.7       0          +8.3      0         0      1,096.6    r09_fitted_layer_rc.rst
+R09    076328a   ctb_lane  sign-off    +53.7       0          +8.3      0         0      1,058.9    r09_fitted_layer_rc.rst
+R09    076328a   ctb_top   grt         +27.1       0          +5.3      0         \-     5,124.0    r09_fitted_layer_rc.rst
+R09    076328a   ctb_top   route       +85.2       0          +7.5      0         0      5,124.0    r09_fitted_layer_rc.rst
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================

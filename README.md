@@ -40,7 +40,7 @@ measured figure, with the run that measured it (runs/index.rst gives each run's 
 | Pin edges | sensors west, MAC east; AHB-Lite, time and scan south | all pins on their edges | floorplan check in CI | met |
 | Signal layers | M1 to M7 | lane M2 to M5; top M2 to M7 | R08 | met |
 | Static IR drop | 2% per rail (0.6% lane, 1.4% top) | lane 0.468%; top 0.425% | R08 | met |
-| Layer RC | wire capacitance within 5%, 90% of nets over 20 um within 15% | lane: placement +5.5% and 72.1%, global route +24.6% and 60.0%; top: placement +5.9% and 61.1%, global route +21.9% and 52.6%; layer values fitted on the lane bring all four totals within 5% (shares 74.8%, 60.7%, 65.5%, 55.4%) but are not yet in the flow | R08, own check | missed, pending |
+| Layer RC | wire capacitance within 5%, 90% of nets over 20 um within 15% | lane: placement +5.5% and 72.1%, global route +24.6% and 60.0%; top: placement +5.9% and 61.1%, global route +21.9% and 52.6%; layer values fitted on the lane gave totals of +1.2% to +1.8% in a full rebuild (shares 57.2% to 76.2%), but that run missed flat hold by 5.5 ps, so they are not in the flow | R08, R09, own check | missed, pending |
 | Stage margins | synthesis 190, floorplan 150, placement 75, CTS 50, global route 25, detailed route 10 ps | lane +383.0, +371.1, +143.2, +77.7, +81.7, +96.6; top +356.4, +356.4, +111.4, +59.3, +52.9, +83.3 | R08 | met |
 | Cells | about 50,000 | 56,279 after synthesis of the frozen RTL (lane 7,289 four times, top 27,123) | R08 | 13% over the estimate |
 | Sign-off | SIGNOFF PASS at every level | lane PASS (27 checks), top PASS (29 checks) | R08 | met |
