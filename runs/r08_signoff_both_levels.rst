@@ -59,8 +59,9 @@ SLVT is 2.6% of the top's cells.
 `signoff run signoff/ctb_lane.toml -j 8 --record` and then `signoff run signoff/ctb_top.toml -j 12
 --record` ran on the databases that make built, with the RTL of commit a900867. Both gave SIGNOFF
 PASS: the lane with 27 checks and the top with 29, levels among them, which reads the lane's
-report. The summary lines are in runs/r08_lane_signoff.txt and runs/r08_top_signoff.txt, and the
-figures in runs/signoff.csv. The lane's figures equal those of run R06. The top's main figures:
+report. Both were run again on the same databases with the bench of commit 8227443 (below), with the
+same verdicts and figures. The summary lines of those runs are in runs/r08_lane_signoff.txt and
+runs/r08_top_signoff.txt, and the figures in runs/signoff.csv. The lane's figures equal those of run R06. The top's main figures:
 
 =============================  ==============================  ==================
 Figure                         Value                           Limit
@@ -77,17 +78,22 @@ DRC, LVS                       pass (markers only in the 17    \-
 Gate-level runs                12 runs on both netlists, from  all pass
                                three random starts and ones
 Coverage                       99.8% lines, 99.5% branches     90%
-Mutants                        100% all, 95% control           85%, 70%
+Mutants                        100% all, 100% control          85%, 70%
 =============================  ==============================  ==================
 
 The worst setup path at SS runs from the sensor input sen1_valid to the enable of a register file
 clock gate. The worst hold path at FF is a scan path in the frame builder.
 
-One drawn mutant survives at the top: on a push without a pop, the frame FIFO's full decision in
-stream 1 (rtl/ctb_fifo.sv, line 48) inverted. Its effect is a one-cycle intake stall after every
-frame close, too small for the bench's throughput and latency bounds, and an overflow of the
-4-entry frame FIFO only if a close comes in the very next cycle after the fourth entry was taken.
-No bench run reaches that case yet, so the mutant stays listed as a miss of the bench.
+The first run left one drawn mutant alive at the top: the frame FIFO's full decision in stream 1 on
+a push without a pop (rtl/ctb_fifo.sv, line 48), inverted. Its effect is a one-cycle intake stall
+after every frame close, too small for the bench's throughput and latency bounds, and an overflow of
+the 4-entry frame FIFO only if a close comes in the very next cycle after the fourth entry was taken.
+The dense_lines run now reaches that case (commit 8227443). In each stream, four one-line images
+wait behind a 4,000-cycle MAC hold, and a short line, chosen with the model, codes to two full frames
+and one word, so that its second full frame closes with three frames queued while the other lane's
+last word waits for the next cycle. Both levels were signed off again on R08's databases with that
+bench: SIGNOFF PASS at both, with the same figures, and the mutant is caught by test=dense_lines
+(mutants 100% all, 100% control).
 
 4. The project's own checks
 ===========================

@@ -20,8 +20,8 @@ commit a900867 (flow of commit 180f59a, GDS of commit 6049559): `ctb_lane` with 
 `ctb_top` with 29, both recorded in runs/signoff.csv. The design is not yet complete. The layer RC
 target of the requirements is missed, and so is the project's own flat clock skew target (107.9 ps
 at SS against 5% of the period, set mostly by the frame queues' early clock); both stand in
-signoff/pending. One drawn mutant survives at the top, in the frame FIFO's full flag, and no test
-catches it yet (run R08). The table gives each target of the requirements against its
+signoff/pending. The one mutant that survived R08's first sign-off run at the top, in the frame
+FIFO's full flag, is caught by the dense_lines run of commit 8227443. The table gives each target of the requirements against its
 measured figure, with the run that measured it (runs/index.rst gives each run's commit); "bench" is
 `signoff run --only design,bench` at ctb_top on commit a900867.
 
