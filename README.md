@@ -23,7 +23,7 @@ at SS against 5% of the period, set mostly by the frame queues' early clock); bo
 signoff/pending. The one mutant that survived R08's first sign-off run at the top, in the frame
 FIFO's full flag, is caught by the dense_lines run of commit 8227443. The table gives each target of the requirements against its
 measured figure, with the run that measured it (runs/index.rst gives each run's commit); "bench" is
-`signoff run --only design,bench` at ctb_top on commit a900867.
+`signoff run --only design,bench` at ctb_top on commit 8227443.
 
 | Target | Requirement | Measured | Source | State |
 | --- | --- | --- | --- | --- |
