@@ -25,7 +25,7 @@ check-slvt:
 	$(OPENROAD_PY) scripts/slvt_share.py $(LEVEL_DBS)
 
 check-clocks:
-	CHECK_STAGE=$(CHECK_STAGE) CHECK_OUT=$(CHECK_OUT)/clock_report $(OPENROAD_TCL) scripts/clock_report.tcl
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_OUT=$(CHECK_OUT)/clock_report tclsh scripts/clock_report.tcl
 
 check-layer-rc:
 	$(PYTHON) scripts/layer_rc.py --out $(CHECK_OUT)/layer_rc

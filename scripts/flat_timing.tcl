@@ -36,8 +36,8 @@ proc worst_path {side} {
 # One mode and corner
 # ===========================================================================
 # Each session loads one corner, as sign-off does, so no view mixes the corners
-proc time_one {mode corner} {
-  global lanes folder
+proc load_flat {mode corner} {
+  global lanes tech
   source build/tech/tech.tcl
   foreach file [concat [netlist ctb_top] [netlist ctb_lane] [parasitics ctb_top $corner] [parasitics ctb_lane $corner] \
                   constraints/ctb_top.$mode.sdc $tech(libs,$corner)] {
@@ -85,6 +85,56 @@ proc time_one {mode corner} {
       incr unannotated
       puts "unannotated loaded net of $name"
     }
+  }
+  return $unannotated
+}
+
+# Clock arrival at every register and SRAM clock pin, midway between early and late, for the
+# clock skew check. Clock gates are no sinks.
+proc write_clock_arrivals {file corner} {
+  global tech
+  set output [open $file w]
+  foreach clock [all_clocks] {
+    puts $output [list period [get_full_name $clock] [get_property $clock period]]
+  }
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell] || $cell in $tech(macros)} continue
+    lappend pins register $pin
+  }
+  foreach master $tech(macros) {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_clock]} {
+          lappend pins sram:$master $pin
+        }
+      }
+    }
+  }
+  set unparsed 0
+  foreach {kind pin} $pins {
+    sta::redirect_string_begin
+    report_arrival -digits 2 $pin
+    set text [sta::redirect_string_end]
+    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+      puts $output [list $corner $clock $kind [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+    } else {
+      incr unparsed
+    }
+  }
+  close $output
+  if {$unparsed} {
+    error "$unparsed clock pins gave no rising clock arrival"
+  }
+}
+
+proc time_one {mode corner} {
+  global folder
+  set unannotated [load_flat $mode $corner]
+  if {[info exists ::env(CLOCK_ARRIVALS)]} {
+    write_clock_arrivals $::env(CLOCK_ARRIVALS) $corner
+    return
   }
 
   set setup [worst_slack -max]
