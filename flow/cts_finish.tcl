@@ -8,8 +8,8 @@
 # ===========================================================================
 # Port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1
-read_sdc constraints/$level.$mode.sdc
 estimate_parasitics -placement
+read_constraints
 report_clock_skew > $out/reports/cts.skew.txt
 foreach clock [all_clocks] {
   foreach corner $flow(corners) {

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 set ::clock_tree_built 1
 source flow/open.tcl
-open_design $out/grt.odb
+open_design $out/grt.odb 0
 
 lassign $layers($level,signal) bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $cts(clock_bottom_layer)-$top_layer
@@ -26,6 +26,7 @@ write_spef $out/route.spef
 foreach corner $flow(corners) {
   read_spef -corner $corner $out/route.spef
 }
+read_constraints
 stage_report route [list drc_markers $markers]
 picture route
 if {$markers > 0} {

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 set ::clock_tree_built 1
 source flow/open.tcl
-open_design $out/route.odb
+open_design $out/route.odb 0
 
 lassign $layers($level,signal) bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $cts(clock_bottom_layer)-$top_layer
@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 foreach corner $flow(corners) {
   read_spef -corner $corner $out/route.spef
 }
+read_constraints
 
 # ===========================================================================
 # Misses on the extracted layout

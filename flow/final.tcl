@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 set ::clock_tree_built 1
 source flow/open.tcl
-open_design $out/eco.odb
+open_design $out/eco.odb 0
 
 # ===========================================================================
 # Fill
@@ -40,6 +40,7 @@ foreach corner $tech(corners) {
 foreach corner $flow(corners) {
   read_spef -corner $corner $out/final.$corner.spef
 }
+read_constraints
 stage_report final
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -digits 1 \
   > $out/reports/final.setup_SS.txt

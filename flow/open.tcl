@@ -49,8 +49,11 @@ proc read_physical {} {
   }
 }
 
-# A stage opens the previous stage's database, or the netlist at the floorplan
-proc open_design {source} {
+# A stage opens the previous stage's database, or the netlist at the floorplan. Once the tree is
+# built, the port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read and can't change later. A stage that reads an extraction reads the SDC after it
+# (read_constraints); the others read it on wire estimates.
+proc open_design {source {constraints 1}} {
   global level mode
   read_views
   if {[file extension $source] eq ".odb"} {
@@ -60,9 +63,19 @@ proc open_design {source} {
     read_verilog $source
     link_design $level
   }
-  read_sdc constraints/$level.$mode.sdc
   source flow/layer_rc.tcl
   set_dont_use $::tech(dont_use)
+  if {$constraints} {
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      estimate_parasitics -placement
+    }
+    read_constraints
+  }
+}
+
+proc read_constraints {} {
+  global level mode
+  read_sdc constraints/$level.$mode.sdc
 }
 
 # ===========================================================================
