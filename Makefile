@@ -16,12 +16,13 @@ CORNERS    := SS TT FF
 RTL        := $(sort $(wildcard rtl/*.sv))
 COMMON     := flow/settings.tcl $(B)/tech/tech.tcl
 OPEN       := flow/open.tcl flow/layer_rc.tcl $(B)/tech/layer_rc.tcl $(COMMON)
-LANE_VIEWS := $(B)/ctb_lane/views/ctb_lane.lef $(foreach corner,$(CORNERS),$(B)/ctb_lane/views/ctb_lane_$(corner).lib)
+LANE_VIEWS := $(B)/ctb_lane/views/ctb_lane.lef $(foreach corner,$(CORNERS),$(B)/ctb_lane/views/ctb_lane_$(corner).lib \
+              $(B)/ctb_lane/views/ctb_lane_$(corner).clock.tcl)
 
 # Run one tool with its log; on a failure the log's end is shown
 run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || { tail -40 $(2); echo "FAILED: see $(2)"; exit 1; }; }
 
-.PHONY: all tech synth floorplan place cts grt route eco final gds views views-handoff signoff ci-flow ci-check \
+.PHONY: all tech synth floorplan place cts grt route eco final gds views views-handoff size-report pictures signoff ci-flow ci-check \
         early clean-flow FORCE
 .SECONDARY:
 
@@ -72,18 +73,16 @@ place: $(foreach level,$(LEVELS),$(B)/$(level)/place.odb) $(B)/ctb_top/reports/u
 
 $(B)/%/floorplan.stamp: FORCE | $(B)/%/synth.v $(B)/%/reports/synth.txt
 	@$(STAMP) $@ $(B)/$*/synth.v flow/floorplan.tcl flow/scan.tcl $(wildcard flow/$*/*.tcl) $(OPEN) \
-	  constraints/$*.func.sdc $(if $(filter ctb_top,$*),$(LANE_VIEWS) $(B)/ctb_top/size.tcl) LEVEL=$*
+	  constraints/$*.func.sdc $(if $(filter ctb_top,$*),$(LANE_VIEWS)) LEVEL=$*
 
-$(B)/ctb_top/floorplan.stamp: | $(LANE_VIEWS) $(B)/ctb_top/size.tcl
+$(B)/ctb_top/floorplan.stamp: | $(LANE_VIEWS)
 
-# The top's core from the placed lane and the top's netlist, for the flat utilization target
-$(B)/ctb_top/size.stamp: FORCE | $(B)/ctb_lane/place.odb $(B)/ctb_top/synth.v
-	@$(STAMP) $@ flow/size_top.py $(B)/ctb_lane/reports/place.txt $(B)/ctb_lane/synth.stat.json \
-	  $(B)/ctb_top/synth.stat.json $(B)/tech/tech.json
-
-$(B)/ctb_top/size.tcl: $(B)/ctb_top/size.stamp
+# The top's outline is fixed in flow/settings.tcl since the RTL freeze. This target shows the sizing
+# that gave it, from the placed lane and the top's netlist.
+size-report: $(B)/ctb_lane/place.odb $(B)/ctb_top/synth.v
 	$(PYTHON) flow/size_top.py --lane-place $(B)/ctb_lane/reports/place.txt --lane-synth $(B)/ctb_lane/synth.stat.json \
-	  --top-synth $(B)/ctb_top/synth.stat.json --out $@
+	  --top-synth $(B)/ctb_top/synth.stat.json --out $(B)/ctb_top/size.tcl
+	@cat $(B)/ctb_top/size.tcl
 
 $(B)/%/floorplan.odb: $(B)/%/floorplan.stamp
 	$(call run,LEVEL=$* $(OPENROAD) flow/floorplan.tcl,$(B)/$*/floorplan.log)
@@ -178,6 +177,16 @@ $(B)/ctb_top/final.gds: $(B)/ctb_top/final.odb $(B)/ctb_lane/final.gds $(LANE_VI
 	@grep "^stream:" $(B)/ctb_top/stream.log
 
 # ===========================================================================
+# Pictures
+# ===========================================================================
+# Unit maps of the routed levels for the README and the run records
+pictures: runs/final_ctb_lane.png runs/final_ctb_top.png
+
+runs/final_%.png: $(B)/%/final.odb flow/layout_map.py
+	$(call run,$(OPENROAD) -python flow/layout_map.py $(B)/$*/final.odb $@,$(B)/$*/layout_map.log)
+	@grep "^layout_map:" $(B)/$*/layout_map.log
+
+# ===========================================================================
 # Lane views for the top
 # ===========================================================================
 # From the routed lane with its extraction, one corner a session. The landing run takes them from the
@@ -201,8 +210,10 @@ $(LANE_VIEWS) &: $(B)/ctb_lane/views.stamp
 # Hand-off views
 # ===========================================================================
 # The delivered block: layout, abstract, timing views at SS, TT and FF, netlists of both levels,
-# parasitics of both levels per corner, and the constraints of each mode
+# parasitics of both levels per corner, and stand-alone constraints of each mode and corner, checked
+# by timing them alone
 HANDOFF := $(B)/handoff
+MODES   := func shift
 
 views-handoff: $(B)/ctb_top/final.gds $(B)/ctb_lane/final.gds $(LANE_VIEWS)
 	mkdir -p $(HANDOFF)
@@ -212,7 +223,13 @@ views-handoff: $(B)/ctb_top/final.gds $(B)/ctb_lane/final.gds $(LANE_VIEWS)
 	done
 	cp $(B)/ctb_top/final.gds $(HANDOFF)/ctb_top.gds
 	for level in $(LEVELS); do cp $(B)/$$level/final.v $(HANDOFF)/$$level.v; done
-	for mode in func shift; do cp constraints/ctb_top.$$mode.sdc $(HANDOFF)/ctb_top.$$mode.sdc; done
+	rm -f $(HANDOFF)/ctb_top.*.sdc
+	for mode in $(MODES); do \
+	  for corner in $(CORNERS); do \
+	    $(call run,MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff_sdc.tcl,$(HANDOFF)/sdc_$$mode.$$corner.log); \
+	  done; \
+	done
+	HANDOFF=$(HANDOFF) CHECK_OUT=$(B)/checks/handoff_sdc sta -no_init -no_splash -exit scripts/handoff_sdc_check.tcl
 	ls -l $(HANDOFF)
 
 # ===========================================================================
@@ -225,6 +242,7 @@ SIGNOFF_RUN_JOBS := 6
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds
+	$(MAKE) views-handoff pictures
 	failed=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) --out $(B)/signoff/$$level || failed=1; \

@@ -47,6 +47,27 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $tech(clock_buffers) -root_buf $tech(clock_root) \
   -sink_clustering_enable -repair_clock_nets
 
+# The builder hangs up to 23 leaf buffers on one net of the register tree's last level, where the
+# extracted top read a 64 ps slew and those registers came 45 ps after the mean. Such nets get a
+# stronger driver.
+set strong_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set buffers 0
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal] && [string match BUF* [[[$sink getInst] getMaster] getName]]} {
+      incr buffers
+    }
+  }
+  if {$buffers > $cts(strong_driver_fanout)} {
+    $inst swapMaster [[ord::get_db] findMaster $cts(strong_driver)]
+    incr strong_count
+  }
+}
+puts "cts: $strong_count tree buffers driving more than $cts(strong_driver_fanout) buffers changed to $cts(strong_driver)"
+
 # Leaves: tree buffers that clock registers
 set leaves {}
 foreach inst [$block getInsts] {
@@ -196,14 +217,24 @@ $net setSigType CLOCK
 [$trunk findITerm A] connect $net
 [$port findITerm A] connect $clock_net
 
-# The lanes' own registers are clocked at the pin arrival plus the view's insertion delay, the rise
-# of its max_clock_tree_path arc at SS. Delay buffers go ahead of the trunk, or ahead of the trees,
-# until the top's mean register arrival at SS lies within the set tolerance of that time.
-set view [open $lane_views/ctb_lane_SS.lib]
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> lane_insertion]} {
-  error "cts: no clock insertion delay in $lane_views/ctb_lane_SS.lib"
+# The lanes' own registers are clocked at the pin arrival plus their mean arrival behind the pin,
+# which the lane's views give for each corner. Delay buffers go ahead of the trunk, or ahead of the
+# trees, until the top's mean register arrival at SS lies within the set tolerance of that time.
+foreach corner $flow(corners) {
+  source $lane_views/ctb_lane_$corner.clock.tcl
 }
-close $view
+
+# Mean of the early and late rising arrival at a lane's clock pin, as for the registers
+proc lane_pin_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 2 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
 set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == ctb_lane"] -filter "lib_pin_name == clk_core"]
 set lane_head clkbuf_lane_port
 set balance_ps 10
@@ -211,14 +242,17 @@ set direction 0
 set delay_count 0
 while {1} {
   estimate_parasitics -placement
-  set register_arrival [mean_clock_arrival clk_core SS]
-  set lane_arrival 0.0
-  foreach pin $lane_clock_pins {
-    set lane_arrival [expr {$lane_arrival + [get_property $pin arrival_max_rise] / [llength $lane_clock_pins]}]
+  foreach corner $flow(corners) {
+    set lane_pin_arrival 0.0
+    foreach pin $lane_clock_pins {
+      set lane_pin_arrival [expr {$lane_pin_arrival + [lane_pin_arrival $pin $corner] / [llength $lane_clock_pins]}]
+    }
+    set corner_offset($corner) [expr {[mean_clock_arrival clk_core $corner] - $lane_pin_arrival \
+      - $register_arrival(clk_core,$corner)}]
+    puts [format "cts: %s registers at %.1f ps, lane pins at %.1f ps plus %.1f ps, offset %.1f ps" $corner \
+      [mean_clock_arrival clk_core $corner] $lane_pin_arrival $register_arrival(clk_core,$corner) $corner_offset($corner)]
   }
-  set offset [expr {$register_arrival - $lane_arrival - $lane_insertion}]
-  puts [format "cts: registers at %.1f ps, lane pins at %.1f ps plus %.1f ps, offset %.1f ps" \
-    $register_arrival $lane_arrival $lane_insertion $offset]
+  set offset $corner_offset($flow(setup_corner))
   if {abs($offset) < $balance_ps || $offset * $direction < 0} break
   if {$delay_count >= 20} {
     error "cts: lanes and registers still [format %.1f $offset] ps apart after $delay_count delay buffers"

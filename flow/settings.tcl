@@ -37,6 +37,12 @@ set layers(ctb_top,signal)    {M2 M7}
 set layers(clock_wire)        M5
 
 # ===========================================================================
+# Floorplan
+# ===========================================================================
+# The top's core, width and height in um, as sized at the RTL freeze for 52% flat utilization
+set floorplan(core,ctb_top)   {250.880 227.880}
+
+# ===========================================================================
 # Placement
 # ===========================================================================
 set place(density,ctb_lane)   0.62
@@ -61,13 +67,14 @@ set scan(sync_first_stage) {\.stage1(\[\d+\])?\$}
 # ===========================================================================
 # Clock tree
 # ===========================================================================
-# Hold margin at FF in every repair from the tree on. The lane keeps more, since a lane timed flat
-# inside the top reads a few ps worse than alone. The top lost 10 to 15 ps of hold between the tree
-# and the extracted route, because the tree's estimated insertion delay is about twice the extracted
-# one, so it keeps 15 ps.
+# Hold margin at FF in every repair from the tree on. The lane keeps 10 ps, since a lane timed flat
+# inside the top reads a few ps worse than alone. With the clock wires correlated to extraction the
+# top keeps the same.
 set cts(hold_margin_ps,ctb_lane)  10
-set cts(hold_margin_ps,ctb_top)   15
+set cts(hold_margin_ps,ctb_top)   10
 set cts(clock_bottom_layer)       M4
+set cts(strong_driver)             BUFx24_ASAP7_75t_R
+set cts(strong_driver_fanout)      8
 # Registers further than this from their leaf buffer get a buffer of their own
 set cts(leaf_reach_um)            40
 

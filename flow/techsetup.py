@@ -17,8 +17,8 @@ from pathlib import Path
 # Corner names as the kit's Liberty files end, with the platform's names.
 CORNERS = {
     "SS": {"platform": "WC", "role": "slow",    "volts": 0.63, "celsius": 100},
-    "TT": {"platform": "TC", "role": "typical", "volts": 0.70, "celsius": 0},
-    "FF": {"platform": "BC", "role": "fast",    "volts": 0.77, "celsius": 25},
+    "TT": {"platform": "TC", "role": "typical", "volts": 0.70, "celsius": 25},
+    "FF": {"platform": "BC", "role": "fast",    "volts": 0.77, "celsius": 0},
 }
 
 # RVT first: flops, clock tree and ties. LVT and SLVT serve timing repair.

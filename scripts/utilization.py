@@ -39,13 +39,13 @@ def main():
     parser.add_argument("--top", required=True, help="ctb_top database")
     parser.add_argument("--lane", required=True, help="ctb_lane database")
     parser.add_argument("--lane-master", default="ctb_lane")
-    parser.add_argument("--target", type=float, default=52.0, help="flat utilization, percent")
-    parser.add_argument("--band", type=float, default=3.0, help="points either side of the target")
+    parser.add_argument("--low", type=float, default=51.5, help="lowest flat utilization, percent")
+    parser.add_argument("--high", type=float, default=53.0, help="highest flat utilization, percent")
     parser.add_argument("--lane-fill", type=float, default=70.0, help="largest fill of the lane's core, percent")
     parser.add_argument("--lanes", type=int, default=4)
     parser.add_argument("--srams", type=int, default=10)
     arguments = parser.parse_args()
-    LIMIT[0] = f"{arguments.target:g}% +/- {arguments.band:g} points; lane fill {arguments.lane_fill:g}%"
+    LIMIT[0] = f"{arguments.low:g}% to {arguments.high:g}%; lane fill {arguments.lane_fill:g}%"
 
     _, top = read_block(arguments.top)
     _, lane = read_block(arguments.lane)
@@ -77,13 +77,11 @@ def main():
           f"{srams} SRAMs {sram_area:.1f} um2, over the top's core {top_figures['core_um2']:.1f} um2: {flat:.1f}%")
     print(f"lane fill: cells and SRAMs over the lane's core: {lane_fill:.1f}% (limit {arguments.lane_fill:g}%)")
 
-    low = arguments.target - arguments.band
-    high = arguments.target + arguments.band
-    passed = low <= flat <= high and lane_fill <= arguments.lane_fill
+    passed = arguments.low <= flat <= arguments.high and lane_fill <= arguments.lane_fill
     return verdict(NAME, passed, f"{flat:.1f}%, lane fill {lane_fill:.1f}%", LIMIT[0])
 
 
-LIMIT = ["52% +/- 3 points; lane fill 70%"]
+LIMIT = ["51.5% to 53% flat; lane fill 70%"]
 
 if __name__ == "__main__":
     run(NAME, lambda: LIMIT[0], main)

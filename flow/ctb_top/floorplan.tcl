@@ -1,13 +1,11 @@
 # ---------------------------------------------------------------------------
 # floorplan.tcl : top outline, lane strips, frame queues and pins
 # ---------------------------------------------------------------------------
-source build/ctb_top/size.tcl
-
 # ===========================================================================
 # Outline
 # ===========================================================================
-# The core is sized for the flat utilization target and rounded to the M7 pitch and the row height.
-# 2.16 um between die and core keep the pins clear of the rows.
+# The core is fixed since the RTL freeze, from the sizing for the flat utilization target, on the M7
+# pitch and the row height. 2.16 um between die and core keep the pins clear of the rows.
 set core_margin  2.160
 set halo         {1.512 0.540}
 set row_height   0.270
@@ -16,8 +14,10 @@ proc on_pitch {value pitch} {
   return [format %.3f [expr {floor($value / $pitch + 1e-6) * $pitch}]]
 }
 
-set core_width  [on_pitch $size(core_width) 0.064]
-set core_height [on_pitch $size(core_height) $row_height]
+lassign $floorplan(core,ctb_top) core_width core_height
+if {$core_width != [on_pitch $core_width 0.064] || $core_height != [on_pitch $core_height $row_height]} {
+  error "floorplan: core $core_width by $core_height is off the M7 pitch or the row height"
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $tech(site) \
