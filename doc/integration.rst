@@ -1,189 +1,492 @@
 .. ---------------------------------------------------------------------------
-.. integration.rst : clocks, resets, test, pins, supply and hand-off views
+.. integration.rst : ctb_top datasheet for chip integration
 .. ---------------------------------------------------------------------------
 
-==================================
+================================
 Perovskite-CTB integration notes
-==================================
+================================
 
-ctb_top is delivered as one hard block for the chip, with its four ctb_lane blocks and ten SRAM
-macros placed inside. Its ports, registers and transfer rules are given in the interface description
-(Perovskite-CTB interface), and its function, floorplan and clocking in the block specification
-(Perovskite-CTB camera transmit bridge). These notes give what the chip needs around the block.
+ctb_top is delivered to the chip as one hard block on ASAP7. It holds its four ctb_lane blocks and
+ten SRAM macros, runs from one supply on two asynchronous clocks, and has 315 signal pins on its
+west, south and east edges. Its ports, registers and transfer rules are given in the interface
+description (Perovskite-CTB interface), and its function, floorplan and clocking in the block
+specification (Perovskite-CTB camera transmit bridge). These notes give what the chip needs around
+the block.
 
-1. Clocks and constraints by mode
-=================================
+Every figure carries the run that gave it. The figures below come from run R08 (Perovskite-CTB
+runs), which built both levels with make from the RTL frozen at commit a900867 and the flow of
+commit 180f59a, streamed the GDS with the flow of commit 6049559, and gave SIGNOFF PASS at both
+levels. The release run will replace them table by table. Figures that rest on the SRAMs' typical
+views or on the lanes' abstract are estimates, and are marked so.
 
-The block has two clocks, asynchronous to each other, with no divided or generated clock inside. The
-constraints of each mode are given in the following table. Setup is checked at SS (0.63 V, 100 C)
-and hold at SS and FF, with 5% on-chip variation on cells and nets.
+1. Block
+========
 
-==========  ========  =============  ===================  =============  ===================
-Clock       Port      func period    func uncertainty     shift period   shift uncertainty
-                                     (setup, hold)                       (setup, hold)
-==========  ========  =============  ===================  =============  ===================
-clk_core    clk_core  1.25 ns        35 ps, 8 ps          10 ns          35 ps, 8 ps
-hclk        hclk      5.0 ns         150 ps, 8 ps         10 ns          150 ps, 8 ps
-==========  ========  =============  ===================  =============  ===================
+The block's main figures are given in the following table.
 
-In func mode scan_en and test_mode are held at 0, and the port budgets of the interface description
-(section 1) apply. In shift mode scan_en and test_mode are held at 1, and every port has 3.0 ns each
-way. Both modes time clk_core and hclk as asynchronous. Every crossing between them, and every path
-from an asynchronous input (rst_core_n, hresetn) to its synchroniser, is bounded by set_max_delay
-1.25 ns with -ignore_clock_latency, and has set_false_path -hold. No other timing exception is
-needed at the block's ports.
+==========================  ==========================================================  =====
+Figure                      Value                                                       Run
+==========================  ==========================================================  =====
+Die                         255.2 by 232.2 um                                           R08
+Core                        250.83 by 227.88 um, 2.16 um inside the die on every side   R08
+Lane blocks                 4, each 42.024 by 174.15 um, lanes 1 and 3 mirrored         R08
+SRAM macros                 4 line buffers and 4 context tables inside the lanes, 2     R08
+                            frame queues at the top
+Placed cells                32,754 at the top, 7,738 in each lane                       R08
+Utilization                 52.2% flat (cells of both levels and the SRAMs over the     R08
+                            top's core), 67.0% inside the lane box
+Supply                      VDD and VSS, pins on M8, no power domains                   R08
+Metal used                  M1 to M8. Signals on M2 to M7, supply on M1, M2 and M5 to   R08
+                            M8
+Signal pins                 315 (84 west, 156 south, 75 east, none north)               R08
+Setup slack, SS             +65.5 ps in sign-off, lanes by their views (estimate),      R08
+                            +78.3 ps flat
+Hold slack, FF              +4.4 ps in sign-off and flat                                R08
+Sign-off                    SIGNOFF PASS at ctb_lane (27 checks) and ctb_top (29)       R08
+==========================  ==========================================================  =====
 
-The block's constraints are written in ps and fF, one SDC for each mode (constraints/ctb_top.func.sdc
-and constraints/ctb_top.shift.sdc, and the same pair for ctb_lane). The port budgets count from the
-mean arrival of the clock at the block's registers, so the clock insertion delay inside the block is
-part of the Liberty view's arcs. The chip times the block by that view and needs no other constraint
-inside it.
+2. Clocks, modes and insertion delay
+====================================
 
-mac_* can carry 64 bits in every clk_core cycle, 51.2 Gb/s, about twice the 25GBASE-T1 line rate.
-The MAC paces the block with mac_tready. The latency bound of the specification (section 8) is
-stated with mac_tready high.
+2.1 Clocks and modes
+--------------------
 
-2. Resets
+The block has two clocks, asynchronous to each other, with no divided or generated clock inside.
+Their constraints in each mode are given in the following table.
+
+==========  ========  ============  ==================  ============  ==================
+Clock       Port      func period   func uncertainty    shift period  shift uncertainty
+                                    (setup, hold)                     (setup, hold)
+==========  ========  ============  ==================  ============  ==================
+clk_core    clk_core  1.25 ns       35 ps, 8 ps         10 ns         35 ps, 8 ps
+hclk        hclk      5.0 ns        150 ps, 8 ps        10 ns         150 ps, 8 ps
+==========  ========  ============  ==================  ============  ==================
+
+The modes are set by two ports, as the following table shows. Capture at the functional clock is not
+timed as a mode of its own.
+
+=======  =======  =========  ==================================================================
+Mode     scan_en  test_mode  Use
+=======  =======  =========  ==================================================================
+func     0        0          Operation. Port budgets of section 5
+shift    1        1          Scan shift at 100 MHz on both clocks, 3.0 ns each way at every
+                             port
+=======  =======  =========  ==================================================================
+
+Sign-off checks setup and hold at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with
+5% on-chip variation on cells and nets, early and late. The SRAMs, which have only a typical view,
+take 10%. Every crossing between the clocks, and every path from an asynchronous reset port to its
+synchroniser, is bounded by set_max_delay 1.25 ns with -ignore_clock_latency and has no hold check
+(section 8).
+
+2.2 Insertion delay
+-------------------
+
+The insertion delay of clk_core, from the clock pin to its sinks, is given in the following table
+(ps, R08). It was measured on the top's final database with its extracted parasitics, one corner a
+session in OpenROAD, for the rising edge, without on-chip variation and with a sharp edge at the
+pin, which is how the hand-off Liberty views are written. Each lane's registers are timed on the
+lane's own final database and extraction, and added to the arrival at that lane's clock pin in the
+top, as the lane's views model them.
+
+=======================================  ================  ================  ================
+Sinks                                    SS                TT                FF
+=======================================  ================  ================  ================
+Top registers (7,318), min to max        401.4 to 487.6    289.6 to 358.5    223.5 to 283.0
+Top registers, mean                      432.8             311.4             241.2
+Lane registers (4 x 1,123), min to max   366.7 to 424.8    263.0 to 306.2    204.1 to 237.5
+Lane registers, mean                     387.9             279.1             217.0
+All registers of both levels, mean       415.7             299.1             232.0
+Frame queue clock pins                   319.1 to 381.1    231.4 to 276.4    180.8 to 216.4
+Lane SRAM clock pins                     436.4 to 452.6    308.9 to 328.8    236.3 to 257.0
+Liberty view, min and max clock tree     319.1, 487.6      231.4, 358.5      180.8, 283.0
+path
+=======================================  ================  ================  ================
+
+The view's minimum is the earlier frame queue's clock pin and its maximum the latest top register.
+The lanes' registers and SRAM clock pins lie inside that range at every corner. On the mean, the
+lanes' registers are clocked 44.9, 32.3 and 24.2 ps before the top's at SS, TT and FF, and the
+registers of both levels spread over 120.9 ps at SS. Sign-off times the top with the lanes' views and
+the flat timing script reads both levels whole, and both pass (section 11).
+
+The insertion delay of hclk is given in the following table (ps, R08). hclk clocks 90 registers: the
+AHB bridge's 88 and the two flops of its reset synchroniser.
+
+=======================================  ================  ================  ================
+Sinks                                    SS                TT                FF
+=======================================  ================  ================  ================
+hclk registers, min to max               70.7 to 79.0      50.6 to 57.1      38.8 to 44.6
+hclk registers, mean                     74.4              53.4              41.4
+Liberty view, min and max clock tree     70.7, 79.0        50.6, 57.1        38.8, 44.6
+path
+=======================================  ================  ================  ================
+
+With the SDC's port driver (BUFx2_ASAP7_75t_R) in front of each clock pin, as the block's own sign-off
+times it, every arrival is later. The mean arrival at the top's registers with that driver is the
+reference of the port budgets (section 5), and is given in the following table (ps, R08).
+
+==========  ==========  ==========  ==========
+Clock       SS          TT          FF
+==========  ==========  ==========  ==========
+clk_core    463.9       330.3       253.8
+hclk        95.6        66.7        50.1
+==========  ==========  ==========  ==========
+
+These figures replace the clock arrivals of run R08's record, whose session left the extraction
+unannotated and read the lanes' clock pins at 105.3 ps at SS, against 149.4 to 156.1 ps here.
+
+3. Resets
 =========
 
-Each clock domain has its own reset, as the following table shows. Both resets are asynchronous and
-active low at the ports, and each is synchronised in ctb_reset_sync to a synchronous reset of its
-domain. No flop of the block has an asynchronous reset.
+Each clock domain has its own reset port, asynchronous and active low. Each port is synchronised in
+ctb_reset_sync by two flops to a synchronous reset of its domain, and no flop of the block has an
+asynchronous reset. The clock must run while its reset is low. A low level of at least 4 cycles of
+the domain's clock always resets the domain, and a shorter one resets it fully or not at all. What
+each reset does at the ports when it is applied alone is given in the following table, from the
+interface description (Perovskite-CTB interface, section 4).
 
-============  ========  ==================================================================
-Port          Domain    Clears
-============  ========  ==================================================================
-rst_core_n    clk_core  Unpackers, lanes, frame builders, arbiter, counters, register file
-hresetn       hclk      The AHB bridge only
-============  ========  ==================================================================
+==========  ========  ============  ==========================================  ==========================================
+Port        Domain    Enter, leave  During the reset                            After the reset
+==========  ========  ============  ==========================================  ==========================================
+rst_core_n  clk_core  At most 4     sen0_ready, sen1_ready and mac_tvalid are   Registers at their reset values, counters
+                      clk_core      0, the other mac_* outputs are not          0, CTRL.ENABLE and each snapshot's ENABLE
+                      cycles after  defined. A frame on mac_* is cut without    0, so no image opens until software sets
+                      the port      mac_tlast, and queued frames are lost. AHB  COMMIT. sequence_num restarts at 0, and
+                      falls or      accesses end with ERROR from at most 4      stream 0 goes first on mac_*
+                      rises         hclk cycles after the port falls until at
+                                    most 5 after it rises. hclk keeps running
+hresetn     hclk      At most 4     ahb_readyout is 1 and ahb_resp 0. An        Registers keep their values. The system
+                      hclk cycles   access in flight is applied whole or not    must not select the block in the 4 hclk
+                      after the     at all, and never hangs the bus. sen*_ and  cycles after the port rises. The first
+                      port falls    mac_* traffic goes on                       access waits for any access that the reset
+                      or rises                                                  cut on the core side
+==========  ========  ============  ==========================================  ==========================================
 
-The clock must run while its reset is low, because the synchronisers and the resets they drive are
-synchronous. Either reset may be applied alone at any time. The timing of each reset and the
-state of every port during and after it are given in the interface description (section 4). The chip
-must take care of three consequences:
+With test_mode at 1, each reset port drives its domain's reset directly, past the synchroniser, so the
+tester controls both resets during capture. The MAC must drop a frame that ends without mac_tlast, or
+be reset together with the block. The testbench runs core_reset and hclk_reset (specification,
+section 11.1) apply each reset alone in mid-traffic with an AHB access in flight, and an access in
+the first cycle after each reset ends. Both passed on the RTL and on the final netlists (R08).
 
-- After hresetn rises, the AHB system must not select the block for 4 hclk cycles.
-- A clk_core reset cuts a frame on mac_* short, without mac_tlast. The MAC must drop such a frame,
-  or be reset together with the block.
-- The clk_core reset clears CTRL.ENABLE and the snapshot's ENABLE, so software must configure and
-  enable each stream again, ending with a CTRL write that sets COMMIT.
+4. Pin map
+==========
 
-3. Scan
+The signal pins stand on the die's edges by interface, so that data flows from west to east. They are
+listed by edge and layer in the following table (R08). Positions are pin centres in um along the
+edge, from the die's lower-left corner: y on the west and east edges, x on the south edge. A pin on
+M4 is 0.084 um deep and 0.024 um wide, a pin on M5 0.024 um wide and 0.084 um deep, and neighbouring
+pins stand at least 0.096 um apart (two tracks).
+
+======  =====  =====================================================  ====  =================
+Edge    Layer  Ports                                                  Pins  Position (um)
+======  =====  =====================================================  ====  =================
+West    M4     sen1_* (data, keep, valid, ready, frame_start,         42    21.996 to 26.892
+               frame_end, line_end, crc_error)
+West    M4     sen0_*, as sen1_*                                      42    34.380 to 42.924
+East    M4     mac_tkeep[7:0]                                         8     4.428 to 5.100
+East    M4     mac_tvalid, mac_tready, mac_tlast, mac_tdata[63:0]     67    47.532 to 53.868
+South   M5     scan_in[15:8]                                          8     2.028 to 2.700
+South   M5     scan_in[1:0], scan_en, test_mode                       4     4.524 to 4.812
+South   M5     scan_out[1:0]                                          2     21.516 to 21.900
+South   M5     scan_out[3:2]                                          2     66.444 to 66.828
+South   M5     ptp_time_ns[31:0]                                      32    73.548 to 76.524
+South   M5     scan_out[15:8]                                         8     78.828 to 79.500
+South   M5     scan_in[3:2]                                           2     83.628 to 83.820
+South   M5     scan_in[5:4]                                           2     88.620 to 88.812
+South   M5     scan_out[5:4]                                          2     105.612 to 105.996
+South   M5     rst_core_n, clk_core                                   2     117.420, 117.516
+South   M5     ahb_trans[0]                                           1     127.692
+South   M5     scan_out[7:6]                                          2     150.540 to 150.924
+South   M5     ahb_wdata[31:0], hclk, hresetn, scan_in[7:6]           36    162.732 to 168.396
+South   M5     ahb_sel, ahb_addr, ahb_trans[1], ahb_write, ahb_size,  21    169.836 to 172.140
+               ahb_ready, ahb_readyout, ahb_resp
+South   M5     ahb_rdata[31:0]                                        32    173.388 to 180.108
+======  =====  =====================================================  ====  =================
+
+Within a group the bits stand in the order that the pin placer chose, not in bit order. The LEF
+abstract gives every pin's shape. mac_tkeep is constant (all ones), and ahb_trans[0] is not read,
+so both stand apart from their interfaces.
+
+The supply pins are straps on M8 across the core's width, as the following table shows (R08).
+
+=====  =====  =======  ============  ================  ===================================
+Net    Layer  Straps   Width (um)    x (um)            y of the lowest strap (um), pitch
+=====  =====  =======  ============  ================  ===================================
+VDD    M8     11       1.6           2.16 to 252.99    8.52 to 10.12, every 21.6 um
+VSS    M8     11       1.6           2.16 to 252.99    6.76 to 8.36, every 21.6 um
+=====  =====  =======  ============  ================  ===================================
+
+The block uses M1 to M8. The chip connects its grid to the M8 straps from above and routes no signal
+over the block. The LEF's obstructions are the layout's own shapes on M1 to M8 and the implant
+layers, not a cover of the whole area.
+
+5. Port budgets
+===============
+
+The budget of a port is the delay outside the block, counted from the clock edge as it arrives, on
+the mean, at the top's own registers (section 2.2). Lanes, SRAMs and clock gates are left out of
+that mean. The budgets by interface and mode are given in the following table, as maximum and
+minimum in ps.
+
+===================  ===========================================  ========  ==========  ==========  ==========
+Interface            Ports                                        Clock     func input  func        shift,
+                                                                                        output      each way
+===================  ===========================================  ========  ==========  ==========  ==========
+Sensor 0 and 1       sen{s}_valid, _data, _keep, _frame_start,    clk_core  550, 0      550, 0      3,000, 0
+                     _frame_end, _line_end, _crc_error in,
+                     sen{s}_ready out
+gPTP time            ptp_time_ns in                               clk_core  500, 0      \-          3,000, 0
+MAC                  mac_tready in, mac_tvalid, _tdata, _tkeep,   clk_core  600, 0      600, 0      3,000, 0
+                     _tlast out
+AHB-Lite             ahb_sel, _addr, _trans, _write, _size,       hclk      2,000, 0    2,000, 0    3,000, 0
+                     _wdata, _ready in, ahb_readyout, _resp,
+                     _rdata out
+Scan chains 0 to 14  scan_in[14:0], scan_out[14:0]                clk_core  600, 0      600, 0      3,000, 0
+Scan chain 15        scan_in[15], scan_out[15]                    hclk      600, 0      600, 0      3,000, 0
+Mode                 scan_en, test_mode                           \-        held at 0   \-          held at 1
+Resets               rst_core_n, hresetn                          \-        max delay   \-          max delay
+                                                                            1,250                   1,250
+===================  ===========================================  ========  ==========  ==========  ==========
+
+The budgets assume a BUFx2_ASAP7_75t_R driving each input and a 10 fF load on each output. Every
+output depends only on registers of its clock's domain, never on an input in the same cycle, and
+flat timing finds no path from an input port to an output port (R08). In the shift mode the sensor,
+gPTP, MAC and scan chain 0 to 14 ports count on clk_core, and the AHB-Lite and scan chain 15 ports on
+hclk.
+
+Counted from the clock pin, a budget moves by the mean register arrival of section 2.2. At SS, for
+example, a sensor input must arrive at its pin within 550 ps after the top's registers see the
+clk_core edge, and hold until they see it. They see it 432.8 ps after a sharp edge at the clk_core
+pin, or 463.9 ps after the edge at the input of the SDC's port driver (R08). The hand-off Liberty views time
+every port from the clock pin with the block's insertion delay inside their arcs, so the chip
+balances its tree to the block's clock pins as for any hard macro. mac_* can carry 64 bits in every
+clk_core cycle, 51.2 Gb/s, about twice the 25GBASE-T1 line rate, and the MAC paces the block with
+mac_tready.
+
+The delivered SDC picks the reference register when it is read, through the sign-off command's SDC
+procedures (/opt/signoff/sdc.tcl). The register differs by corner and session (three registers in
+R08's sign-off sessions), and the chip's tools do not have that file. The stand-alone SDC of section
+9 is meant for the chip.
+
+6. Scan
 =======
 
 The block is full scan with muxed-D flops (the kit's SDFH), in 16 chains. No chain mixes clocks, so
-there are no lockup latches. The chains are assigned to the scan ports as the following table shows.
+there are no lockup latches. The chains, their lengths and their pins are given in the following
+table (R08). The kit's scan flop has only an inverted output, so a chain of odd length inverts its
+data from scan_in to scan_out.
 
-=================  ===========================  ========
-scan_in, scan_out  Logic                        Clock
-=================  ===========================  ========
-0 and 1            Lane 0 (its chains 0 and 1)  clk_core
-2 and 3            Lane 1                       clk_core
-4 and 5            Lane 2                       clk_core
-6 and 7            Lane 3                       clk_core
-8 to 14            ctb_top, clk_core logic      clk_core
-15                 ctb_top, hclk logic          hclk
-=================  ===========================  ========
+=====  ========================  =====  ========  ==========  ===========  ============
+Chain  Logic                     Flops  Clock     scan_out    scan_in x    scan_out x
+                                                  inverted    (um)         (um)
+=====  ========================  =====  ========  ==========  ===========  ============
+0      u_lane0, its chain 0      562    clk_core  no          4.716        21.900
+1      u_lane0, its chain 1      561    clk_core  yes         4.524        21.516
+2      u_lane1, its chain 0      562    clk_core  no          83.628       66.444
+3      u_lane1, its chain 1      561    clk_core  yes         83.820       66.828
+4      u_lane2, its chain 0      562    clk_core  no          88.812       105.996
+5      u_lane2, its chain 1      561    clk_core  yes         88.620       105.612
+6      u_lane3, its chain 0      562    clk_core  no          167.724      150.540
+7      u_lane3, its chain 1      561    clk_core  yes         167.916      150.924
+8      ctb_top                   1,047  clk_core  yes         2.604        79.116
+9      ctb_top                   1,046  clk_core  no          2.700        79.212
+10     ctb_top                   1,047  clk_core  yes         2.028        79.500
+11     ctb_top                   1,046  clk_core  no          2.124        79.020
+12     ctb_top                   1,046  clk_core  no          2.220        79.404
+13     ctb_top                   1,046  clk_core  no          2.316        78.924
+14     ctb_top                   1,040  clk_core  no          2.412        78.828
+15     ctb_top, AHB bridge       90     hclk      no          2.508        79.308
+=====  ========================  =====  ========  ==========  ===========  ============
 
-Shift runs at 100 MHz on both clocks, with scan_en and test_mode at 1. Every clock gate has its test
-enable tied to scan_en, so all gates are open during shift. The kit's scan flop has only an inverted
-output, so data inverts at every flop of a chain. No chain ends on the first stage of a
-synchroniser. With test_mode at 1, each reset port drives its domain's reset directly, past the
-synchroniser, so the tester controls both resets during capture. Only the func and shift modes are
-timed, so capture at the functional clock is not timed as a mode of its own. The SRAMs are not in
-the chains, and the block has no memory test.
+The chains hold 11,900 flops in all. Shift runs with scan_en and test_mode at 1 and both clocks at
+100 MHz. Every clock gate has its test enable tied to scan_en, so all gates are open during shift.
+No chain ends on the first stage of a synchroniser. A shift simulation of the final netlists passed
+a pattern through all 16 chains with no mismatch, and shift timing has +498.5 ps of setup at SS and
++4.4 ps of hold at FF (R08). The SRAMs are not in the chains, the block has no memory test, and the
+project generates no test patterns.
 
-The chain lengths and orders come from the scan stitching of the layout runs, and are written with
-the netlists. The project generates no test patterns.
+7. Power and IR drop
+====================
 
-4. Pin edges
-============
+7.1 Power
+---------
 
-The ports stand on the core's edges by interface, as the following table shows, so that the data
-flows from west to east through the block. Sensor inputs are on the west edge and the MAC on the east
-edge. The AHB-Lite bus, the time and the test ports are on the south edge. The pin layers and exact
-positions are written by the floorplan script and given in the LEF.
+The power of the block on VDD at TT (0.70 V, 25 C) is given in the following table (mW, R08). It
+comes from the top testbench's run +test=workload, in which both sensors send back-to-back
+full-width lines with the MAC ready, 1.984 pixels per cycle per sensor, for 24,500 clk_core cycles
+(30,625 ns) at 800 MHz. The activity comes from a simulation without cell delays, so glitch power is left out. Each
+lane counts with the power of lane 0 in the same run.
 
-=====================================  ======  ===================================  ====
-Ports                                  Edge    Place                                Pins
-=====================================  ======  ===================================  ====
-sen0_*, sen1_*                         West    Lower half, sensor 0 above sensor 1  84
-mac_*                                  East    Lower part                           75
-ptp_time_ns                            South   West part                            32
-hclk, hresetn, ahb_*                   South   Middle                               88
-clk_core, rst_core_n                   South   Centre                               2
-scan_en, test_mode, scan_in, scan_out  South   Spread along the edge                34
-=====================================  ======  ===================================  ====
+=====================================  =========  ==========  ==========
+Part                                   Instances  Each        Total
+=====================================  =========  ==========  ==========
+ctb_top standard cells                 1          7.82        7.82
+Frame queue, typical Liberty power     2          2.29        4.57
+Frame queue, the requirement's figure  2          2.50        5.00
+ctb_lane standard cells                4          1.74        6.94
+Line buffer, typical Liberty power     4          2.29        9.17
+Line buffer, the requirement's figure  4          1.20        4.80
+Context table, typical Liberty power   4          4.43        17.74
+Context table, the requirement's       4          1.50        6.00
+figure
+Block, on VDD                                                 62.04
+=====================================  =========  ==========  ==========
 
-5. Supply and power grid
-========================
+The block draws 88.6 mA from VDD at 0.70 V, returned on VSS. Sign-off counts each SRAM with its
+typical Liberty power and the requirement's figure added, so the SRAMs' 47.3 mW, and the total, are
+estimates. Of the top's own 12.39 mW (its cells and the frame queues' Liberty power), 3.67 mW is in
+the clock network and 0.28 mW is leakage.
 
-The block has one supply, VDD, with VSS, and no power domains, power switches or level shifters. Its
-supply pins are on M8. The block's grid uses M1 rails, M5 and M6 straps, and M7 and M8 straps over
-the whole block. Signals are routed on M2 to M7, and M1 only inside the cells. The chip connects its
-grid to the M8 pins from above and routes no signal over the block.
+7.2 IR drop
+-----------
 
-The block's static IR drop is at most 2% per rail, counted from its M8 pins: 0.6% inside each lane
-and 1.4% in the top's grid (specification, section 9.6). The drop of the chip's grid down to those
-pins comes on top, and is the chip's budget. The limit is checked with 1.2 mW per line buffer,
-1.5 mW per context table and 2.5 mW per frame queue, and the logic's power from the workload run.
+The requirement allows 2% of static IR drop per rail. The block spends all of it: 0.6% inside each
+lane, from the lane's M6 pins to its rails, and 1.4% at the top, from the M8 pins to the rails and to
+the lanes' M6 pins (specification, section 9.6). No share is kept for the chip's grid, whose drop
+down to the M8 pins comes on top of the block's. The measured drops are given in the following table
+(R08), static, at TT with the power of section 7.1 and ideal supplies at the pins.
 
-6. Hand-off views
-=================
+===============  ========  ===============  ===============  ===============
+Level            Budget    VDD              VSS              Unused, worse
+                                                             rail
+===============  ========  ===============  ===============  ===============
+ctb_lane         0.6%      0.468%, 3.28 mV  0.468%, 3.28 mV  0.13%
+ctb_top          1.4%      0.371%, 2.60 mV  0.425%, 2.98 mV  0.98%
+Sum per rail     2.0%      0.839%           0.893%           1.11%
+===============  ========  ===============  ===============  ===============
 
-The views are listed in the following table. The Makefile builds them from a clean checkout into
-the build folder. None is committed.
+The drops rest on the SRAMs' estimated power, and are estimates too. At these figures 1.11% of each
+rail's 2% is unused (R08).
 
-=========  ===================================================  ==========================================
-View       Content                                              Notes
-=========  ===================================================  ==========================================
-GDS        ctb_top with the four lane blocks merged             The kit has no layout for its SRAM macros.
-                                                                They stand as empty cells of their names,
-                                                                and real memories with the same abstract
-                                                                must be merged in
-LEF        Abstract of ctb_top: outline, pins, obstructions     Obstructions cover the block's area
-Liberty    Timing model of ctb_top at SS, TT and FF             Each corner written in a session of its
-                                                                own, from an SDC without set_driving_cell
-Netlist    Final netlists of ctb_top and ctb_lane, with scan
-SPEF       Parasitics of each level at each corner              Extracted from the routed layouts
-SDC        Constraints of each level in func and shift mode
-=========  ===================================================  ==========================================
+8. Timing exceptions
+====================
 
-The kit's SRAM macros come with a LEF abstract and one Liberty view at TT (0.7 V, 25 C). Every
-timing figure through an SRAM pin at SS or FF therefore rests on that typical view, derated by 10%,
-and is an estimate. So is every power and IR drop figure that counts the SRAMs' powers.
+The timing exceptions of both modes are listed in the following table.
 
-7. Measured figures
-===================
+=====  ==========  ========  ========  ==========  ==========================================
+Tag    Exception   Modes     From      To          Reason
+=====  ==========  ========  ========  ==========  ==========================================
+=====  ==========  ========  ========  ==========  ==========================================
 
-The figures below were measured on run R08, which built both levels from the RTL frozen at commit
-a900867 and signed both off (Perovskite-CTB runs). Figures through an SRAM pin rest on the SRAMs'
-typical view and are estimates, as section 6 explains.
+9. Stand-alone hand-off SDC
+===========================
 
-=============================================  ==================================================
-Figure                                         Value
-=============================================  ==================================================
-Die, core                                      255.2 by 232.2 um, core 250.9 by 228.1 um
-Lane block                                     42 by 174 um, placed four times
-Cells after synthesis                          27,123 at the top and 7,289 in each lane
-Utilization, flat                              52.2%, lane box 67.0%
-Scan chains                                    8 in the lanes of 561 or 562 flops, 6 at the top
-                                               of 1,040 to 1,047 flops on clk_core, 1 of 90 on
-                                               hclk
-Setup slack at SS, func                        +65.5 ps at the top, +89.5 ps in the lane
-Hold slack at FF                               +4.4 ps at the top, +7.7 ps in the lane
-Port register skew, clk_core at SS             44.0 ps
-Clock arrival at the registers, flat           clk_core 310.0 to 381.5 ps at SS, 161.9 to 202.4 ps
-                                               at FF; hclk 73.3 to 73.7 ps at SS
-Power, workload at TT                          62.0 mW, of which 54.2 mW in the lane blocks
-                                               and frame queues (lanes as their own run gives
-                                               them, each queue at 2.5 mW)
-Static IR drop                                 0.425% at the top, 0.468% in the lane
-SLVT share                                     2.3% of all cells
-DRC and LVS                                    Pass on the final GDS
-=============================================  ==================================================
+To be filled.
 
-The wire capacitance estimates of the flow do not yet meet the correlation target of the
-requirements, and the flat clock skew (107.9 ps at SS, the frame queues clocked early for the hold
-of their inputs) exceeds the block's own target of 5% of the period. Neither limits the block's
-timing, which is signed off on extracted parasitics.
+10. Macros and models
+=====================
+
+The block holds the macros in the following table. The kit gives the SRAMs a LEF abstract and one
+Liberty view at TT (0.70 V, 25 C), and no layout.
+
+==================  =========  ========  ================  ========================================
+Macro               Instances  Level     Size (um)         Views and model
+==================  =========  ========  ================  ========================================
+fakeram7_2048x39    4          ctb_lane  20.33 x 166.6     Kit LEF. Kit's typical Liberty, read at
+                                                           every corner. No layout, so an empty
+                                                           cell of its name stands in the GDS.
+                                                           Simulation model of the project's own
+fakeregfile_128x64  4          ctb_lane  8.36 x 33.6       As fakeram7_2048x39
+fakeram7_256x256    2          ctb_top   33.25 x 84.0      As fakeram7_2048x39
+ctb_lane            4          ctb_top   42.024 x 174.15   LEF abstract and Liberty views at SS, TT
+                                                           and FF written from the routed lane,
+                                                           one corner a session. Its GDS is merged
+                                                           into the top's
+==================  =========  ========  ================  ========================================
+
+Real memories with the same abstract must be merged into the GDS in place of the empty SRAM cells.
+The project's simulation models replace the stored word on a write, return read data one cycle
+after the read and drive X otherwise, since the kit's models OR written data into the stored word
+and model the context table's two ports as one.
+
+The following figures are estimates. Every timing figure through an SRAM pin at SS or FF rests on
+the typical view, derated by 10%. Every power and IR drop figure counts the SRAMs' estimated power.
+The top's sign-off timing reads the lanes through their Liberty views, so it leaves out the paths
+inside them, which the flat timing script covers. At the top, sign-off's LVS traces each lane to its
+pins only. The IR drop of each level is taken alone, with ideal supplies at that level's own pins.
+
+11. Analyses run on the views
+=============================
+
+The analyses run on R08's databases and views are given in the following table.
+
+==========================  ===================================================  =========================
+Analysis                    Views and conditions                                 Result (R08)
+==========================  ===================================================  =========================
+Sign-off, ctb_lane          Routed lane, its SDC, SRAMs by their typical view    SIGNOFF PASS, 27 checks
+Sign-off, ctb_top           Routed top, lanes by LEF, Liberty and GDS, frame     SIGNOFF PASS, 29 checks
+                            queues by their typical view
+Timing, sign-off            func and shift at SS, TT and FF, fresh extraction    Setup +65.5 ps (func, SS),
+                            of the top, lanes by their views                     hold +4.4 ps (FF),
+                                                                                 estimates
+Flat timing                 Both final netlists and extractions in OpenSTA,      Setup +78.3 ps (SS), hold
+                            every lane by its instance, func and shift at SS     +4.4 ps (FF), no input to
+                            and FF                                               output path
+Clock insertion delay       Final databases and extractions, SS, TT and FF       Section 2.2
+                            (section 2.2)
+Power, static IR drop       TT, workload activity without cell delays, ideal     Section 7
+                            supplies at the pins
+DRC                         Kit deck on the GDS, SRAMs as their LEF pins, 125    Pass
+                            of the top's 624 windows and 36 of the lane's 90,
+                            markers in the rules that stock blocks break not
+                            judged
+LVS                         Metal and vias traced to the cells' pins (the kit    Pass
+                            has no LVS deck), lanes traced to their pins at the
+                            top
+Gate-level simulation       12 testbench runs on the synthesized and the final   Pass
+                            netlists, without delays, from three random starts
+                            and from all ones
+Scan shift                  Final netlists, all 16 chains                        0 mismatches
+Reset, four-state           RTL elaborated by Yosys in Icarus, both resets       0 unknown control outputs
+Hand-off LEF and Liberty    Read in OpenROAD, pins against the netlist           315 signal pins and VDD,
+                                                                                 VSS in each, as the
+                                                                                 netlist
+==========================  ===================================================  =========================
+
+The following were not run. No timing analysis has read the hand-off Liberty views of ctb_top, so the
+views have not been compared with flat timing. Flat timing was not run at TT, and the reset
+four-state simulation not on the netlists. There was no simulation with annotated delays, no crosstalk
+or noise analysis and no dynamic IR drop. Electromigration and antennas were not checked, since the
+kit has no current limits and no antenna rules. The DRC deck did not run on every window, no device
+was extracted for LVS, and no power figure was taken at SS or FF.
+
+12. Hand-off files
+==================
+
+make views-handoff writes the files in the following table into the build folder. Each is a copy of
+a final view of R08, or is written from R08's final database of the top, and none is committed. The
+databases come from the flow of commit 180f59a. The GDS was streamed with the flow of commit 6049559,
+in a make run that also ran the lane's final stage again and rewrote the lane's views, netlist and
+extraction. The commit of the step that wrote the top's Liberty views and LEF is not in the run
+record.
+
+==================================  ==============================================  =====  ==============
+File                                Content                                         Run    SHA-256, first
+                                                                                           12 digits
+==================================  ==============================================  =====  ==============
+ctb_top.gds                         Layout of ctb_top with the four lanes merged,   R08    45f57f14191f
+                                    SRAMs as empty cells
+ctb_top.lef                         Abstract of ctb_top: outline, pins,             R08    2fbd226ac3f5
+                                    obstructions
+ctb_top_SS.lib                      Timing view at SS, written without port         R08    271bca470e42
+                                    drivers, one corner a session
+ctb_top_TT.lib                      Timing view at TT, as above                     R08    f7c69130f892
+ctb_top_FF.lib                      Timing view at FF, as above                     R08    2f50dab4ec9c
+ctb_top.v                           Final netlist of ctb_top, with scan, lanes and  R08    c0c42ee5d478
+                                    SRAMs as instances
+ctb_lane.v                          Final netlist of ctb_lane, with scan            R08    279d906876fe
+ctb_top.SS.spef                     Extraction of the routed top, SS                R08    19b81f676481
+ctb_top.TT.spef                     The same, TT                                    R08    c7623319c2c8
+ctb_top.FF.spef                     The same, FF                                    R08    b78db67a661d
+ctb_lane.SS.spef                    Extraction of the routed lane, SS               R08    6c8afef3fc75
+ctb_lane.TT.spef                    The same, TT                                    R08    fbc063547879
+ctb_lane.FF.spef                    The same, FF                                    R08    fbc063547879
+ctb_top.func.sdc                    Constraints of the func mode, as signed off     R08    95602066fad9
+ctb_top.shift.sdc                   Constraints of the shift mode, as signed off    R08    a463640abf52
+==================================  ==============================================  =====  ==============
+
+The kit has one set of extraction rules, so the three SPEF files of a level hold the same
+extraction. For flat timing, the chip reads both netlists and links ctb_top, and reads the lane's
+SPEF at each lane instance (u_lane0 to u_lane3). The hand-off holds no LEF, Liberty or GDS of
+ctb_lane of its own, since the lanes are part of ctb_top's views. The Liberty views list VDD and VSS
+as plain input pins without capacitance.

@@ -504,9 +504,31 @@ macro and is a different measure.
 
 The cells of both levels take about 9,000 um2 after scan insertion, hold buffers (about five for
 each SRAM input) and the clock tree. At 52%, (9,000 + 20,260) / 0.52 = 56,300 um2, rounded up to a
-core of 57,000 um2. A core 1.1 times as wide as tall then measures 250 um by 228 um. The flow sizes
-the core from the measured cell areas (flow/size_top.py): 251.8 um by 229.0 um. After the top's clock
-tree and global route (run R05) the flat utilization is 52.7%, with 10,144 um2 of cells.
+core of 57,000 um2. A core 1.1 times as wide as tall then measures 250 um by 228 um.
+
+Since the RTL freeze the outline is fixed in the flow's settings, so that later growth of the cells
+(hold buffers, ECOs) shows as utilization and not as a new outline. It was sized from run R08's
+measured cell areas by flow/size_top.py, which make size-report still runs, as the following table
+shows.
+
+================================================  ==============
+Figure                                            Value
+================================================  ==============
+Lane cells after placement, each                  1,021.8 um2
+Top cells after placement, estimated              4,507.8 um2
+Hold buffers at the SRAM inputs, estimated        479.7 um2
+Cells of both levels                              9,504.5 um2
+SRAMs                                             20,257.5 um2
+Core for 52%, 1.1 times as wide as tall           250.914 x 228.104 um
+Core on the M7 pitch and the row height           250.880 x 227.880 um
+Die, with 2.16 um between die and core            255.200 x 232.200 um, 59,257 um2
+================================================  ==============
+
+The die lies inside the outline goal of 58,400 to 59,600 um2 set at the RTL freeze. The utilization
+check holds the flat figure at the final stage to 51.5% to 53.0%. The lower end is what the frozen
+design's cells reach with the fewest hold buffers seen (run R07, 804 buffers, 51.8%) less a few
+tenths for placement repair; the upper end is the die-area goal's 53%. Placement alone gives 50.6%,
+so the placement-stage check in CI keeps its wider band of 52% +/- 3 points.
 
 9.3 Lane block
 --------------
