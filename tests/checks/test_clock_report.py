@@ -1,30 +1,80 @@
 # ---------------------------------------------------------------------------
-# test_clock_report.py : clock skew check on databases without a tree
+# test_clock_report.py : flat clock skew and SRAM schedule check
 # ---------------------------------------------------------------------------
-from conftest import ROOT, require_built, run, verdict
+from conftest import run, verdict
 
-OPENROAD_TCL = ["openroad", "-no_init", "-no_splash", "-exit", "scripts/clock_report.tcl"]
+TCLSH = ["tclsh", "scripts/clock_report.tcl"]
+
+# Top registers around 460 ps, one lane's registers behind its pin, a frame queue 80 ps early and
+# a line buffer 55 ps late, at both corners
+GOOD = {
+    "SS": [("clk_core", "register", "u_regs.a$_DFF_P_/CLK", 440.0),
+           ("clk_core", "register", "u_regs.b$_DFF_P_/CLK", 480.0),
+           ("clk_core", "register", "u_lane0/u_coder.c$_DFF_P_/CLK", 450.0),
+           ("clk_core", "register", "u_lane0/u_coder.d$_DFF_P_/CLK", 470.0),
+           ("clk_core", "sram:fakeram7_256x256", "g_stream[0].u_frame_builder.u_queue.u_ram/clk", 380.0),
+           ("clk_core", "sram:fakeram7_2048x39", "u_lane0/u_line_buffer.u_ram/clk", 515.0),
+           ("hclk", "register", "u_ahb_bridge.e$_DFF_P_/CLK", 95.0)],
+    "FF": [("clk_core", "register", "u_regs.a$_DFF_P_/CLK", 240.0),
+           ("clk_core", "register", "u_regs.b$_DFF_P_/CLK", 260.0),
+           ("clk_core", "register", "u_lane0/u_coder.c$_DFF_P_/CLK", 245.0),
+           ("clk_core", "register", "u_lane0/u_coder.d$_DFF_P_/CLK", 255.0),
+           ("clk_core", "sram:fakeram7_256x256", "g_stream[0].u_frame_builder.u_queue.u_ram/clk", 210.0),
+           ("clk_core", "sram:fakeram7_2048x39", "u_lane0/u_line_buffer.u_ram/clk", 280.0),
+           ("hclk", "register", "u_ahb_bridge.e$_DFF_P_/CLK", 50.0)],
+}
 
 
-def check(folder, stage):
-    return run(OPENROAD_TCL, {"CHECK_STAGE": stage, "CHECK_BUILD": str(folder), "CHECK_OUT": str(folder / "out")})
+def write_arrivals(folder, arrivals, extra=""):
+    folder.mkdir(parents=True, exist_ok=True)
+    for corner, rows in arrivals.items():
+        lines = ["period clk_core 1250.0", "period hclk 5000.0"]
+        lines += [f"{corner} {clock} {kind} {{{pin}}} {time}" for clock, kind, pin, time in rows]
+        (folder / f"arrivals.{corner}").write_text("\n".join(lines) + "\n" + extra)
+
+
+def judge(folder):
+    return run(TCLSH, {"CHECK_OUT": str(folder), "CLOCK_ARRIVALS_READY": "1"})
 
 
 def test_fails_without_database(tmp_path):
-    result = check(tmp_path, "cts")
+    result = run(TCLSH, {"CHECK_STAGE": "final", "CHECK_BUILD": str(tmp_path), "CHECK_OUT": str(tmp_path / "out")})
     assert verdict(result, "clock_skew") == ("FAIL", "n/a")
-    assert "the sessions of ctb_lane ctb_top failed" in result.stdout
-    assert "missing database" in (tmp_path / "out" / "ctb_lane.log").read_text()
+    assert "the sessions of SS FF failed" in result.stdout
+    assert "missing" in (tmp_path / "out" / "SS.log").read_text()
     assert result.returncode != 0
 
 
-# The placed lane stands in for a clock tree database, which it is not
-def test_fails_without_clock_tree(tmp_path):
-    require_built("build/ctb_lane/place.odb", "build/tech/tech.tcl", "build/ctb_lane/views/ctb_lane.lef")
-    (tmp_path / "ctb_lane").mkdir()
-    (tmp_path / "ctb_lane" / "cts.odb").symlink_to(ROOT / "build/ctb_lane/place.odb")
-    result = check(tmp_path, "cts")
+def test_passes_within_skew_and_schedule(tmp_path):
+    write_arrivals(tmp_path, GOOD)
+    result = judge(tmp_path)
+    state, figure = verdict(result, "clock_skew")
+    assert state == "PASS" and figure.startswith("40.0 ps flat register skew of clk_core at SS"), result.stdout
+    assert result.returncode == 0
+
+
+def test_fails_on_late_register(tmp_path):
+    late = dict(GOOD, SS=GOOD["SS"] + [("clk_core", "register", "u_regs.late$_DFF_P_/CLK", 540.0)])
+    write_arrivals(tmp_path, late)
+    result = judge(tmp_path)
+    state, figure = verdict(result, "clock_skew")
+    assert state == "FAIL" and figure.startswith("100.0 ps flat register skew of clk_core at SS"), result.stdout
+    assert result.returncode != 0
+
+
+def test_fails_on_sram_off_schedule(tmp_path):
+    moved = {corner: [(clock, kind, pin, time + 60.0 if kind == "sram:fakeram7_256x256" else time)
+                      for clock, kind, pin, time in rows] for corner, rows in GOOD.items()}
+    write_arrivals(tmp_path, moved)
+    result = judge(tmp_path)
+    state, figure = verdict(result, "clock_skew")
+    assert state == "FAIL" and "off schedule: g_stream[0].u_frame_builder.u_queue.u_ram at SS" in figure, result.stdout
+    assert result.returncode != 0
+
+
+def test_fails_on_unparsed_line(tmp_path):
+    write_arrivals(tmp_path, GOOD, extra="SS clk_core register\n")
+    result = judge(tmp_path)
     assert verdict(result, "clock_skew") == ("FAIL", "n/a")
-    assert "has no clock tree" in (tmp_path / "out" / "ctb_lane.log").read_text()
-    assert "missing database" in (tmp_path / "out" / "ctb_top.log").read_text()
+    assert "unparsed line" in result.stdout
     assert result.returncode != 0

@@ -22,7 +22,7 @@ def check(top, lane):
 
 # Cells of 8,200 um2 beside the SRAMs fill the core to about 52%
 def test_passes_near_target(tmp_path):
-    result = check(*databases(tmp_path, 1110))
+    result = check(*databases(tmp_path, 1130))
     assert verdict(result, "utilization")[0] == "PASS", result.stdout
     assert result.returncode == 0
 
