@@ -88,13 +88,21 @@ set_output_delay {*}$fabric -min 0   [get_ports {scan_out[15]}]
 # ===========================================================================
 # Crossings and asynchronous inputs
 # ===========================================================================
-# clk_core and hclk are asynchronous. Every crossing goes through a ctb_sync synchroniser or is
-# data held stable under a synchronised handshake, so it is bounded to one core cycle with no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+# Crossing endpoints
+set core_crossings   [get_pins {u_regs.u_request_sync.stage1*/D u_regs.access_*/D}]
+set fabric_crossings [get_pins {u_ahb_bridge.u_sync.stage1*/D u_ahb_bridge.ahb_rdata*/D}]
+
+# clk_core and hclk are asynchronous. A crossing ends at a ctb_sync first stage or at a register that
+# captures handshake data, held from one edge of its clock before capture to one edge after (crossing
+# proof), so it is bounded to one core cycle with no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to $fabric_crossings
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to $core_crossings
+set_false_path -hold -from [get_clocks clk_core] -to $fabric_crossings
+set_false_path -hold -from [get_clocks hclk] -to $core_crossings
+
+# Reset synchroniser inputs
+set reset_synchronisers [get_pins {u_core_reset.u_sync.stage1*/D u_ahb_reset.u_sync.stage1*/D}]
 
 # The reset ports are asynchronous and enter their ctb_reset_sync synchronisers only, bounded the same way
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n hresetn}]
-set_false_path -hold -from [get_ports {rst_core_n hresetn}]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n hresetn}] -to $reset_synchronisers
+set_false_path -hold -from [get_ports {rst_core_n hresetn}] -to $reset_synchronisers

@@ -31,6 +31,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets inactive while it shifts and applies them in capture only. Through the
+# test bypass of ctb_reset_sync the reset ports would otherwise reach 1,035 registers in this mode.
+set_case_analysis 1 [get_ports {rst_core_n hresetn}]
+
 # ===========================================================================
 # Ports
 # ===========================================================================
@@ -64,14 +68,14 @@ set_output_delay {*}$fabric -min 0    $fabric_outputs
 # ===========================================================================
 # Crossings and asynchronous inputs
 # ===========================================================================
-# clk_core and hclk are asynchronous. Every crossing goes through a ctb_sync synchroniser or is
-# data held stable under a synchronised handshake, so it is bounded to 1250 ps with no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+# Crossing endpoints
+set core_crossings   [get_pins {u_regs.u_request_sync.stage1*/D u_regs.access_*/D}]
+set fabric_crossings [get_pins {u_ahb_bridge.u_sync.stage1*/D u_ahb_bridge.ahb_rdata*/D}]
 
-# The reset ports are asynchronous, bounded the same way. In test mode they also reach their domain's
-# registers through the ctb_reset_sync bypass, which the same bound covers.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n hresetn}]
-set_false_path -hold -from [get_ports {rst_core_n hresetn}]
+# clk_core and hclk are asynchronous. A crossing ends at a ctb_sync first stage or at a register that
+# captures handshake data, held from one edge of its clock before capture to one edge after (crossing
+# proof), so it is bounded to 1250 ps with no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to $fabric_crossings
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to $core_crossings
+set_false_path -hold -from [get_clocks clk_core] -to $fabric_crossings
+set_false_path -hold -from [get_clocks hclk] -to $core_crossings

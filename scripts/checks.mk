@@ -14,9 +14,10 @@ OPENROAD_TCL   := openroad -no_init -no_splash -exit
 LEVEL_DBS       = --top build/ctb_top/$(CHECK_STAGE).odb --lane build/ctb_lane/$(CHECK_STAGE).odb
 
 .PHONY: ci-floorplan checks checks-unit check-utilization check-slvt check-clocks check-layer-rc check-flat-timing \
-        check-scan check-reset
+        check-scan check-reset check-exceptions check-crossing-proof
 
-checks: check-utilization check-slvt check-clocks check-layer-rc check-flat-timing check-scan check-reset
+checks: check-utilization check-slvt check-clocks check-layer-rc check-flat-timing check-scan check-reset \
+        check-exceptions check-crossing-proof
 
 check-utilization:
 	$(OPENROAD_PY) scripts/utilization.py $(LEVEL_DBS)
@@ -38,6 +39,13 @@ check-scan:
 
 check-reset:
 	$(PYTHON) scripts/reset_xcheck.py --out $(CHECK_OUT)/reset_xcheck
+
+check-exceptions:
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_OUT=$(CHECK_OUT)/exception_report $(OPENROAD_TCL) scripts/exception_report.tcl
+
+# The crossing proof, its cover, the clock ratio it needs, its bench run and its damaged copies
+check-crossing-proof:
+	$(MAKE) -C formal all OUT=../$(CHECK_OUT)/formal
 
 # Each check seen to fail on a bad input
 checks-unit:
