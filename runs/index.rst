@@ -10,7 +10,9 @@ Each run that decided something has a record in this folder. The table gives the
 reached and its figures at that stage: worst setup slack (WNS) and total negative slack (TNS) at SS,
 worst hold slack at FF, global-route overflow, DRC markers and standard-cell area (um2, macros and
 lane blocks aside). A dash marks a figure the run did not produce. Run R09 ran with an uncommitted change
-to the layer values, which its record gives in full.
+to the layer values, which its record gives in full. Runs R10 and R11 ran on copies of R08's databases:
+R10's rows are the top's tree and global route on R08's placement (variant B of its record), and R11
+measured estimates only.
 
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================
 Run    Commit    Level     Stage       WNS (ps)    TNS (ps)   Hold      Overflow  DRC    Area       Record
@@ -44,4 +46,7 @@ R09    076328a   ctb_lane  route       +64.7       0          +8.3      0       
 R09    076328a   ctb_lane  sign-off    +53.7       0          +8.3      0         0      1,058.9    r09_fitted_layer_rc.rst
 R09    076328a   ctb_top   grt         +27.1       0          +5.3      0         \-     5,124.0    r09_fitted_layer_rc.rst
 R09    076328a   ctb_top   route       +85.2       0          +7.5      0         0      5,124.0    r09_fitted_layer_rc.rst
+R10    0dbd304   ctb_top   cts         +63.7       0          \-        \-        \-     4,995.3    r10_clock_correlation.rst
+R10    0dbd304   ctb_top   grt         +48.1       0          +1.9      0         \-     5,027.4    r10_clock_correlation.rst
+R11    0dbd304   both      grt         \-          \-         \-        \-        \-     \-         r11_layer_rc_usage.rst
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================

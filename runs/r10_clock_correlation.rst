@@ -9,7 +9,7 @@ R10: clock arrivals, clock wire estimates and trees
 Run R10 re-measured the clock arrivals of run R08's routed levels, correlated the flow's clock wire
 estimate with OpenRCX, and tried the top's tree stage and global route on R08's placement with the
 changes that followed (commits 7ae1c95 to 0dbd304). The databases were copies of R08's; nothing of
-R10 went to sign-off. Run R11 rebuilt both levels with these changes.
+R10 went to sign-off. Run R12 rebuilt both levels with these changes.
 
 1. The clock check read ideal wires
 ===================================
@@ -109,6 +109,6 @@ the global route's repair stopped on the same scan paths (RSZ-0064) in both. The
 5. Not done
 ===========
 
-- None of these variants was routed or signed off; run R11 is the rebuild with variant B.
+- None of these variants was routed or signed off; run R12 is the rebuild with variant B.
 - The lane's SRAMs come 55 to 59 ps after the lane's registers by the way they are fed (a buffer of
   their own from the net above the nearest leaf); their schedule states this, it was not designed.
