@@ -361,17 +361,68 @@ rail's 2% is unused (R08).
 8. Timing exceptions
 ====================
 
-The timing exceptions of both modes are listed in the following table.
+The block's SDC holds 15 timing exceptions, eight in func and seven in shift. Three are case
+analysis, which sets the mode. The others bound the paths between clk_core and hclk, and in func the
+paths from the two reset ports, to 1.25 ns with -ignore_clock_latency, and remove their hold checks.
+Each names its endpoints, so the chip needs no exception of its own inside the block. The counts
+below are summed over the exceptions, as the sign-off run reports them, and were counted by
+scripts/exception_report.tcl (make checks) on the release run's top database at SS.
 
-=====  ==========  ========  ========  ==========  ==========================================
-Tag    Exception   Modes     From      To          Reason
-=====  ==========  ========  ========  ==========  ==========================================
-=====  ==========  ========  ========  ==========  ==========================================
+The exceptions are listed in the following table.
+
+=====  ============================================================  =========  =========================
+Mode   Exception, clocks or ports covered                            Endpoints  Reason
+=====  ============================================================  =========  =========================
+func   set_case_analysis 0 on scan_en and test_mode                  0          Functional mode
+func   set_max_delay 1250 and set_false_path -hold, clk_core to the  34 each    Crossing: 2 synchroniser
+       bridge's synchroniser and u_ahb_bridge.ahb_rdata                         first stages, 32 bits of
+                                                                                handshake data
+func   set_max_delay 1250 and set_false_path -hold, hclk to the      44 each    Crossing: 1 synchroniser
+       register file's synchroniser and u_regs.access_*                         first stage, 43 bits of
+                                                                                handshake data
+func   set_max_delay 1250 and set_false_path -hold, rst_core_n and   2 each     Asynchronous reset into
+       hresetn to their reset synchronisers' inputs                             its ctb_reset_sync
+shift  set_case_analysis 1 on scan_en, test_mode, rst_core_n and     0          Shift mode; the tester
+       hresetn                                                                  holds both resets inactive
+shift  The four crossing exceptions of func                          34, 44     As func
+=====  ============================================================  =========  =========================
+
+That is 316 excepted endpoints, each a synchroniser's first stage, a reset synchroniser's input or
+handshake data. Before the narrowing (run R08) the exceptions named clocks and ports only: 16
+exceptions and 2,434 endpoints, of which 1,057 were reached in shift mode from the reset ports
+through the reset synchronisers' test bypass.
+
+The handshake data registers capture data that the four-phase transfer holds stable. The crossing
+proof (formal/ctb_crossing.sby, make checks) shows, for the RTL of the AHB bridge and the register
+file on two free-running clocks with either reset applied alone at any time, that the captured data
+does not change between the capturing clock's edge before capture and its edge after. The same
+assertions (tb/ctb_crossing_checks.sv, bound into the RTL by formal/crossing_bench.py) pass in all
+twelve runs of the top bench. Three damaged copies of the RTL each fail the proof, and two of them
+also fail the bench. The proof shows data stability only; that an acknowledge belongs to the current
+request is not proven.
+
+The proof holds only while every hclk period contains more than three rising clk_core edges, that
+is with hclk below one third of the clk_core frequency (below 266 MHz at 800 MHz; the block runs
+hclk at 200 MHz). With two edges it fails: an acknowledge of a transfer cut short by an hclk reset
+reaches the bridge after the next request has risen, and the bridge completes that read at the edge
+at which the register file changes its read data. The chip must keep hclk below one third of
+clk_core.
 
 9. Stand-alone hand-off SDC
 ===========================
 
-To be filled.
+The hand-off holds one SDC file for each mode and corner (ctb_top.MODE.CORNER.sdc, six files),
+written by flow/handoff_sdc.tcl from the project's constraints on the routed top with that corner's
+extraction. They need no script of the project's: clocks, uncertainty, derates, case analysis,
+drivers and loads are as in the project's SDC, the port budgets are plain numbers, and the header of
+each file gives the reference they count from, the mean clock arrival of the registers at that
+corner and the register nearest to it. Every exception carries its reason as a comment. One file a
+corner is needed because the budgets count from a clock arrival that differs by corner.
+
+scripts/handoff_sdc_check.tcl reads each file into OpenSTA with the cell Liberty of its corner, the
+SRAM and lane views, the top netlist and the top SPEF, and nothing else. It compares the worst setup
+and hold slack of each path group and port with the project's SDC (tolerance 0.01 ps), and the worst
+path with the final stage's own timing report. make views-handoff runs it.
 
 10. Macros and models
 =====================

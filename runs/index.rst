@@ -46,7 +46,7 @@ R09    076328a   ctb_lane  route       +64.7       0          +8.3      0       
 R09    076328a   ctb_lane  sign-off    +53.7       0          +8.3      0         0      1,058.9    r09_fitted_layer_rc.rst
 R09    076328a   ctb_top   grt         +27.1       0          +5.3      0         \-     5,124.0    r09_fitted_layer_rc.rst
 R09    076328a   ctb_top   route       +85.2       0          +7.5      0         0      5,124.0    r09_fitted_layer_rc.rst
-R10    0dbd304   ctb_top   cts         +63.7       0          \-        \-        \-     4,995.3    r10_clock_correlation.rst
+R10    0dbd304   ctb_top   cts         +63.7       0          +7.8      \-        \-     4,995.3    r10_clock_correlation.rst
 R10    0dbd304   ctb_top   grt         +48.1       0          +1.9      0         \-     5,027.4    r10_clock_correlation.rst
 R11    0dbd304   both      grt         \-          \-         \-        \-        \-     \-         r11_layer_rc_usage.rst
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================
