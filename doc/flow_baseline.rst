@@ -9,48 +9,54 @@ Perovskite-CTB flow baseline
 The implementation flow of Perovskite-CTB runs on the installed ASAP7 kit and its OpenROAD platform.
 Yosys synthesizes each level, one OpenROAD Tcl script per stage writes a database that the next stage
 opens, make drives both levels and reruns a stage when its inputs change, and Python writes the
-technology set-up, sizes the top and compares the wire estimates with extraction. A later block on
-this kit starts from the set-up, the layer RC values and the stage margins given here, with the
+technology set-up and compares the wire estimates with extraction. A later block on this kit starts
+from the set-up, the layer RC values, the clock tree method and the stage margins given here, with the
 figures that this block's runs measured.
 
-Every figure carries the run that gave it (Perovskite-CTB runs). Run R08 built both levels from the
-frozen RTL with the flow of commit 180f59a and gave SIGNOFF PASS at both. Run R09 rebuilt them with
-layer values fitted to extraction, which are not in the flow. The release run will add its figures
-in the columns left for it.
+Every figure carries the run that gave it (Perovskite-CTB runs). Run R08 built both levels with the
+flow of commit 180f59a and gave SIGNOFF PASS at both. The flow has changed since then. Run R09 tried
+the layer values fitted to extraction, which are now in the flow. Run R10 correlated the clock wire
+estimate and the clock arrivals with extraction and changed the top's tree and the hold margin. Run
+R11 made a third layer RC attempt, which is not in the flow. This document describes the flow after
+those changes. The release run R12 rebuilds both levels with it, and its figures go into the columns
+and rows marked R12, which stay empty until that run has been read.
 
 1. Stages
 =========
 
 The stages of each level are given in the following table. The top's stages from synthesis timing
-on read the lane's LEF abstract and Liberty views, which are written from the routed lane, so the top
-waits for the lane's final stage.
+on read the lane's LEF abstract and Liberty views, and the top's tree stage also reads the lane's clock
+files. All three are written from the routed lane, so the top waits for the lane's views.
 
 =================  ==============================  ======================  ==========================================
 Stage              Scripts                         Writes                  Work
 =================  ==============================  ======================  ==========================================
 Set-up             flow/techsetup.py               build/tech              Layers, tracks, cell lists, Liberty by
-                                                                           corner, layer RC (section 2)
+                                                                           corner, platform layer RC (section 4)
 Synthesis          flow/synth.tcl (Yosys)          synth.v                 Parallel-prefix adders, flops to DFFHQN,
                                                                            ABC from all three Vts, ties, port
                                                                            buffers
 Synthesis timing   flow/synth_report.tcl           reports                 Netlist timing at SS against the margin
-Floorplan          flow/floorplan.tcl and the      floorplan.odb           Outline, macros, pins, taps, scan flop
-                   level's floorplan, pins and                             swap, power grid
+Floorplan          flow/floorplan.tcl and the      floorplan.odb           Fixed outline, macros, pins, taps, scan
+                   level's floorplan, pins and                             flop swap, power grid
                    pdn scripts
 Placement          flow/place.tcl, flow/scan.tcl   place.odb               Placement, chains stitched by location,
                                                                            design and setup repair, SLVT cap
-Clock tree         flow/cts.tcl (lane),            cts.odb                 Trees, SRAM clock pins, the top's lane
-                   flow/cts_top.tcl (top),                                 trunk, SDC read again with the tree,
-                   flow/cts_finish.tcl                                     setup and hold repair at SS and FF
+Clock tree         flow/cts.tcl (lane),            cts.odb                 Trees, SRAM clock feeds, the top's lane
+                   flow/cts_top.tcl (top),                                 trunk and its balancing to the lanes,
+                   flow/cts_finish.tcl                                     SDC read again with the tree, setup and
+                                                                           hold repair at SS and FF
 Global route       flow/grt.tcl                    grt.odb                 Route, repair on route estimates,
                                                                            antennas
-Detailed route     flow/drt.tcl                    route.odb, route.spef   Route, OpenRCX extraction
+Detailed route     flow/drt.tcl                    route.odb, route.spef   Route, OpenRCX extraction, SDC read
+                                                                           after it
 ECO                flow/eco.tcl                    eco.odb                 Repair of what the extracted route
                                                                            misses, clock network kept as routed
 Final              flow/final.tcl                  final.odb, .def, .v,    Fill, netlist, extraction for each
-                                                   final.CORNER.spef       corner
-Views              flow/views.tcl                  LEF, Liberty            Abstract and one timing view per corner,
-                                                                           one corner a session
+                                                   final.CORNER.spef       corner, SDC read after it
+Views              flow/views.tcl                  LEF, Liberty, clock     Abstract, and for each corner a timing
+                                                   file                    view and the registers' mean clock
+                                                                           arrival, one corner a session
 Layout             flow/stream.py (KLayout)        final.gds               GDS from the DEF and the kit's cell
                                                                            layouts
 =================  ==============================  ======================  ==========================================
@@ -81,9 +87,7 @@ FF      BC                  0.77 V   0 C          Hold in every repair from the 
 
 The SRAMs have one Liberty view at TT. OpenSTA reads a library name once, so the set-up copies that
 view for each corner under a name of its own (fakeram7_256x256_SS and so on), and the SDC derates
-the SRAMs by 10% where the cells take 5%. The corner table in flow/techsetup.py labels TT as 0 C and
-FF as 25 C, the reverse of the kit's Liberty files. Only tech.json carries the labels, and no stage
-reads them.
+the SRAMs by 10% where the cells take 5%.
 
 2.2 Layers and tracks
 ---------------------
@@ -99,10 +103,9 @@ M2     horizontal  0.036        0.018        Signals, rails. Seven tracks in eac
 M3     vertical    0.036        0.018        Signals
 M4     horizontal  0.048        0.024        Signals, clock from here up, pins on the west and
                                              east edges, SRAM pins
-M5     vertical    0.048        0.024        Signals, clock wire estimate, pins on the south
-                                             edge, straps
+M5     vertical    0.048        0.024        Signals, pins on the south edge, straps
 M6     horizontal  0.064        0.032        Top signals, straps, lane supply pins
-M7     vertical    0.064        0.032        Top signals, straps
+M7     vertical    0.064        0.032        Top signals, straps, pitch of the top's outline
 M8     horizontal  0.080        0.040        Straps, top supply pins
 M9     vertical    0.080        0.040        Not used
 =====  ==========  ===========  ===========  =================================================
@@ -150,7 +153,7 @@ DHLx\*, DLLx\*             Own         Latches. The design has none outside the 
 2.5 Clock tree, port and Vt cells
 ---------------------------------
 
-The cells that the set-up names for a role are given in the following table.
+The cells named for a role, by the set-up or by flow/settings.tcl, are given in the following table.
 
 ==================  ===============================================  ==========================================
 Role                Cells                                            Use
@@ -158,7 +161,9 @@ Role                Cells                                            Use
 Clock tree          BUFx4, BUFx8 and BUFx12_ASAP7_75t_R, root        Both levels' trees, the top's lane trunk,
                     BUFx12_ASAP7_75t_R                               SRAM clock buffers (BUFx12), buffers of
                                                                      registers more than 40 um from their leaf
-                                                                     (BUFx4)
+                                                                     and the top's delay buffers (BUFx4)
+Strong tree driver  BUFx24_ASAP7_75t_R (flow/settings.tcl)           Top tree buffers that drive more than 8
+                                                                     buffers (section 5.1)
 Port driver         BUFx2_ASAP7_75t_R                                Input drive in ABC's constraints and in
                                                                      the SDC, and the buffers that synthesis
                                                                      inserts (insbuf)
@@ -187,147 +192,414 @@ Flat          \-          \-          \-          \-            2.3%
 
 The cap did not act in R08, since the shares stayed far below 28% from placement on.
 
-3. Layer RC
+3. Top outline and utilization
+==============================
+
+The top's core is fixed at 250.880 um by 227.880 um in flow/settings.tcl. That is the size that the
+sizing script (flow/size_top.py, shown by make size-report) gave at the RTL freeze for 52% flat
+utilization in a rectangle 1.1 times as wide as tall. The floorplan stops if the width is off the M7
+pitch (0.064 um) or the height off the row height (0.270 um). With 2.16 um between die and core, the
+die measures 255.200 um by 232.200 um. The outline does not follow the placed lane's area or the top's
+netlist, so the flat utilization of a build moves only with its cell area.
+
+Flat utilization counts all standard cells of both levels, taps included and fill and decap not, and
+the ten SRAMs, over the top's core area. The project's utilization check holds it to a band of 51.5%
+to 53% on the databases of both levels, and the lane's cells and SRAMs to 70% of the lane's core.
+One point of the band is 572 um2 of cell area, so the band spans about 860 um2. The 1,512 hold
+buffers that a 15 ps hold margin cost at the top in R10 (110 um2) move the figure by 0.2 points. The
+measured figures are given in the following table.
+
+=======  ============  ============  ==================================================
+Run      Flat          Lane box      Note
+=======  ============  ============  ==================================================
+R08      52.2%         67.0%         Final databases. The check then allowed 49% to 55%
+R09      52.1%         66.9%         Final databases
+R12
+=======  ============  ============  ==================================================
+
+4. Layer RC
 ===========
 
-3.1 Values
+4.1 Values
 ----------
 
-Placement and global-route estimates use the per-layer values in the following table. They are the
-platform's correlation figures, which the set-up copies. M8 and M9 take the extraction rules'
-resistance, because the platform gives them none and the power grid analysis then stops.
+Placement and global-route estimates use the per-layer values in the following table. The set-up
+copies the platform's correlation figures into build/tech. flow/layer_rc.tcl then sets the
+capacitance of M2 to M5 and of wires without a layer to the values fitted to OpenRCX on R08's routed
+lane, which R09 tried in a full rebuild, and sets the clock wires to the value of section 4.2. Every
+resistance stays at the platform's figure. M8 and M9 take the extraction rules' resistance, because
+the platform gives them none and the power grid analysis then stops.
 
-==========  ==========  ==========  =========================================================
-Layer       R (ohm/um)  C (fF/um)   Note
-==========  ==========  ==========  =========================================================
-M1          70.4        0.000       The platform's capacitance is a placeholder
-M2          46.2        0.185
-M3          36.3        0.154
-M4          20.3        0.189
-M5          19.3        0.172
-M6          11.9        0.176
-M7          12.5        0.147
-M8          8.4         \-          Supply only
-M9          8.9         \-          Not used
-Signal      32.3        0.173       Wires without a layer
-Clock       19.3        0.172       M5's values, since clock nets are routed from M4 up
-==========  ==========  ==========  =========================================================
+==========  ==========  ===========  ===========  ==================================================
+Layer       R (ohm/um)  C, R08       C, flow      Source of the flow's capacitance
+                        (fF/um)      (fF/um)
+==========  ==========  ===========  ===========  ==================================================
+M1          70.4        0.000        0.000        Platform. Its capacitance is a placeholder
+M2          46.2        0.185        0.130        Fitted. Lowered for the pin stubs that the
+                                                  global-route estimate carries to cell centres
+M3          36.3        0.154        0.150        Fitted
+M4          20.3        0.189        0.182        Routed value, since the lane has too little M4
+                                                  to fit it
+M5          19.3        0.172        0.085        Fitted. Its sparse wires see little coupling
+M6          11.9        0.176        0.176        Platform
+M7          12.5        0.147        0.147        Platform
+M8          8.4         \-           \-           Supply only
+M9          8.9         \-           \-           Not used
+Signal      32.3        0.173        0.168        Fitted. Wires without a layer
+Clock       19.3        0.172        0.142        Extracted capacitance per routed um of the lane's
+                                                  clock nets (section 4.2)
+==========  ==========  ===========  ===========  ==================================================
 
 Vias take 17.2 ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8) per cut. The
 platform's own clock figure (51.4 ohm/um) is not used.
 
-3.2 Correlation
+The fitted values lower the estimated wire load by about 20%. In R09 they also lowered the clock wire
+estimate, and the tree stage, which then balanced the top to the lane view's latest clock sink, clocked
+the top's registers 26 ps later than in R08, as the clock check of that time read them on ideal
+wires. Flat hold on a sensor input missed by 5.5 ps at SS (R09). The values are now in the flow
+together with the balancing of section 5.2, which counts from the lanes' registers.
+
+4.2 Clock wire value
+--------------------
+
+The tree stage balances and repairs on the clock wire estimate, so that value decides the insertion
+delay the stage sees. R10 estimated the registers' mean late arrival at SS on R08's routed trees with
+the placement estimate and several clock wire values, and compared each with R08's extraction. The
+extraction gives 0.142 fF (lane) and 0.151 fF (top) per routed um of clock net, and 54.5 and 57.0 ohm
+per routed um. The arrivals are given in the following table (ps).
+
+================================================  ===============  ===============  ============
+Clock wire value                                  Lane registers   Top registers    Lane pins
+================================================  ===============  ===============  ============
+Extracted (SPEF)                                  308.2            492.7            196.0
+R08's: M5, 19.3 ohm and 0.172 fF per um           336.8 (+9.3%)    541.8 (+10.0%)   228.6 (+16.6%)
+Extracted R and C, 55 ohm and 0.142 fF per um     340.2 (+10.4%)   \-               \-
+The flow's: 19.3 ohm and 0.142 fF per um          319.4 (+3.6%)    512.8 (+4.1%)    210.7 (+7.5%)
+================================================  ===============  ===============  ============
+
+The flow takes the extracted capacitance per routed um and M5's resistance. The extracted resistance
+counts the pin stubs on M2 and M3, which are 65% of the lane's clock wire, and the vias. The placement
+estimate sees Steiner lengths without stubs or vias, and the stubs carry little of the load, so the
+extracted resistance put the estimate 10.4% high. The lane's 0.142 fF/um serves both levels, which
+puts the top's registers 4.1% high.
+
+With R08's value the tree stage's insertion delay was 10% to 12% above extraction (top registers
+519.4 ps against 464.4 ps, lane 314.4 ps against 284.8 ps). R08's record gave the estimate as about
+twice the extracted insertion delay. That figure came from a clock check that read ideal wires
+(section 5.3), and does not hold.
+
+4.3 Correlation
 ---------------
 
 The requirement holds each level's estimates to OpenRCX extraction of the routed block: total wire
-capacitance within 5%, and 90% of the nets over 20 um within 15%. The project's correlation script
+capacitance within 5%, and 90% of the nets over 20 um within 15%. The project's layer RC check
 takes both estimates on the global-route database and the extraction of the routed one, and compares
-ground and coupling capacitance without pin capacitance. Its figures are given in the following
-table (total error, share of long nets within 15%).
+ground and coupling capacitance without pin capacitance. Its figures are given in the following table
+(total error, share of long nets within 15%).
 
-============  ============  ==================  ==================  ==================
-Level         Estimate      Long nets           R08 (flow values)   R09 (fitted)
-============  ============  ==================  ==================  ==================
-ctb_lane      Placement     535                 +5.5%, 72.1%        +1.5%, 76.2%
-ctb_lane      Global route  535                 +24.6%, 60.0%       +1.2%, 58.7%
-ctb_top       Placement     2,984               +5.9%, 61.1%        +1.8%, 64.0%
-ctb_top       Global route  2,984               +21.9%, 52.6%       +1.2%, 57.2%
-============  ============  ==================  ==================  ==================
+==========  ============  ==========  ===============  ===============  ===============  ==========
+Level       Estimate      Long nets   R08 (R08's       R09 (the flow's  R11 (usage-      R12
+                                      values)          values)          scaled, not in
+                                                                        the flow)
+==========  ============  ==========  ===============  ===============  ===============  ==========
+ctb_lane    Placement     535         +5.5%, 72.1%     +1.5%, 76.2%     +0.2%, 85.4%
+ctb_lane    Global route  535         +24.6%, 60.0%    +1.2%, 58.7%     +1.1%, 83.6%
+ctb_top     Placement     2,984       +5.9%, 61.1%     +1.8%, 64.0%     -0.4%, 81.6%
+ctb_top     Global route  2,984       +21.9%, 52.6%    +1.2%, 57.2%     +0.2%, 76.7%
+==========  ============  ==========  ===============  ===============  ===============  ==========
 
-The flow's values miss both targets (R08). The global-route estimate carries 1.88 times the routed M2
-length on the lane and 1.58 times at the top, from pin stubs to the guides' cell centres, and 0.44
-times the routed M4, where detailed routing moves wire up. The placement estimate's lengths are close
-to the routed ones (median ratio 0.97 on the lane's long nets), so its misses lie in the capacitance
-per um. Extracted, that runs from 0.138 to 0.184 fF/um on the lane's long nets and from 0.128 to 0.192
-on the top's (10th to 90th percentile), because coupling, 55% of the total, follows the wires
-alongside. Even each net's routed length times the best single value leaves only 82.6% (lane) and
-70.3% (top) of the long nets within 15% (R08). The 90% share therefore needs an estimate that counts
-the neighbouring wires, which this OpenROAD's estimate_parasitics does not offer.
+The flow's values bring every total within 5% and leave the shares far below 90%. R11's figures were
+measured on R09's databases, with the placement figures taken on the global-route database's routes.
 
-3.3 Fitted values
+4.4 Third attempt
 -----------------
 
-The values in the following table were fitted on R08's lane, with M4 held at its routed value because
-the lane has too little M4 to fit it. R09 used them in a full rebuild.
+R11 gave each net a ground part and a coupling part, and scaled the coupling by the global router's
+usage of the net's own gcells on each layer (a trial global route at placement, the real one at
+global route). The factors were fitted on R08 alone and measured on R09. The share rose by 9 to 25
+points at both levels and every total stayed within 1.5%, but the target was still missed (section
+4.3). The worst remaining class is a bus. A 100 um M4 sensor-input net with wires on both sides over
+97% of its length, where the router showed 17% track usage, was estimated at 15.1 fF against 24.4 fF
+extracted.
 
-==========  ==========  ==========  ==================================================
-Layer       R (ohm/um)  C (fF/um)   Reason
-==========  ==========  ==========  ==================================================
-M2          46.2        0.130       Pin stubs that the global-route estimate carries
-M3          36.3        0.150
-M4          20.3        0.182       Routed value
-M5          19.3        0.085       Sparse wires see little coupling
-Signal      32.3        0.168
-Clock       19.3        0.142
-==========  ==========  ==========  ==================================================
+The attempt is not in the flow. Besides missing the target, it made the top's global-route timing
+optimistic. On R08's global-route database the top's worst setup slack moved from +61.9 ps to
++102.2 ps against +83.3 ps extracted, and the mean endpoint error from +3.7 ps to +9.5 ps. It also
+costs about 8 minutes at the top's placement and 4 minutes at its global route, on 4 threads.
 
-They bring every total within 5% and leave the shares as they were (section 3.2). They lower the
-estimated wire load by about 20%. The tree stage balanced the top's registers to the lanes on the
-lower clock wire estimates, and they came about 26 ps later than in R08, so flat hold on a sensor
-input missed by 5.5 ps at SS (R09). The values go into the flow only together with a hold margin on
-the top's input ports, or with lane clock arrivals closer to the top's.
+4.5 Why the 90% share is not met
+--------------------------------
 
-4. Stage setup margins
+Coupling is 52% to 55% of the extracted capacitance, and it follows how much of a net's length runs
+beside another wire on an adjacent track. With R08's values, the nets with under 30% of their length
+beside a neighbour held 65% to 78% of the misses. Length and fanout split the misses far less
+sharply. The share of long nets within 15% that each kind of information can reach is given in the
+following table. The rows that use routed lengths are upper bounds for an estimate, which has to
+guess the lengths as well.
+
+==================================================================  ===========================  =====
+Information per net                                                 Share within 15%             Run
+==================================================================  ===========================  =====
+Placement estimate, the flow's values                               lane 76.2%, top 64.0%        R09
+Routed length times the best single value                           lane 82.6%, top 70.3%        R08
+Routed length per layer, best value for each layer                  lane 79.1%, top 73.0%        R08
+Usage-scaled estimate, best of placement and global route           lane 85.4%, top 81.6%        R11
+Routed length per layer, coupling scaled by the router's usage      lane 87% to 89%,             R11
+                                                                    top 75% to 85%
+Routed length per layer with the net's own neighbour share          96% to 99%                   R11
+One detailed-route pass on the lane, extracted                      lane 99.4% (7.7 minutes)     R11
+==================================================================  ===========================  =====
+
+Only the neighbour share reaches 90%, and only the detailed router's track assignment decides it. The
+global router's usage describes a gcell, not the tracks beside one net, and even with routed lengths
+it leaves the top at 75% to 85%. The 90% share is therefore out of reach for an estimate made from
+what OpenROAD gives at placement and global route. Three attempts missed it (R08 with the platform's
+values, R09 with fitted values, R11 with usage-scaled coupling), and it stays open with R11's best
+figures (lane 85.4% and 83.6%, top 81.6% and 76.7%) and this cause. The totals are met.
+
+The per-net error shows up as timing error at global route. With the flow's values the lane's mean
+absolute endpoint error at global route was 10.6 ps (R11), inside the 15 ps that the global route
+margin keeps above the detailed route's (section 7).
+
+5. Clock tree
+=============
+
+5.1 Structure
+-------------
+
+Each level builds its trees with the OpenROAD tree builder from BUFx4, BUFx8 and BUFx12, rooted at
+BUFx12, with sink clustering, and routes clock nets from M4 up. The builder would put the SRAMs, and
+at the top also the lane blocks, on one macro tree apart from the registers. Their clock pins
+therefore leave the net for the build and are connected afterwards. The sinks that the scripts handle
+after the build are given in the following table.
+
+=======================  =====  ==================================================  ====================================
+Sinks                    Level  Connection after the build                          Reason
+=======================  =====  ==================================================  ====================================
+Line buffer and context  Lane   BUFx12 beside the pin, fed from the net above the   A leaf driven straight across the
+table                           nearest register leaf of the same clock             SRAM clocked it 120 ps after the
+                                                                                    registers, with a 320 ps slew
+Frame queues             Top    BUFx12 beside the pin, fed from the clock net of    Section 5.3
+                                the nearest clock gate on the same clock
+Lane clock pins          Top    Trunk of BUFx12: one beside the clock port, one     Every lane pin sees the same wire.
+                                midway between the lane pairs, one between the      On the macro tree the lane pins
+                                pins of each pair                                   came 300 ps after the port
+Registers more than      Both   BUFx4 beside them, fed from the net above their     100 um of wire gave a 75 ps slew at
+40 um from their leaf           leaf                                                TT, against the 60 ps allowed
+Tree nets that drive     Top    Driver changed to BUFx24                            A 64 ps slew on a net with 23 leaf
+more than 8 buffers                                                                 buffers (R08)
+=======================  =====  ==================================================  ====================================
+
+The builder hangs up to 23 leaf buffers on one net of the top's last tree level. In R08 the
+extracted top read a 64 ps slew on such a net, and the header registers of frame builder 0 behind it
+came 45 ps after the mean. A BUFx24 now drives every tree net with more than 8 buffers on it. On R08's
+placement the stage changed 40 tree buffers (R10, variant B). Against variant A, which had the present
+wire value and balancing without BUFx24, the top's register skew on the global-route estimate fell
+from 53.2 ps to 51.0 ps (R08's tree 63.6 ps), and setup at global route rose from +29.3 ps to
++48.1 ps.
+
+5.2 Balancing the top to the lanes
+----------------------------------
+
+A lane's registers are clocked at the arrival at its clock pin plus the lane's own insertion delay
+behind the pin. The lane's views carry that delay for each corner in a clock file
+(ctb_lane_CORNER.clock.tcl, written by flow/views.tcl). It is the registers' mean clock arrival behind
+the pin, timed on the routed lane with its extraction, with the delay of the lane's own port driver
+taken off, since a clock buffer of the top drives the pin. On R08's lane it reads 256.0 ps at SS and
+135.5 ps at FF, against 254.6 ps and 139.3 ps measured flat behind the pins (R10).
+
+Once the trees, the trunk and the SRAM feeds are built, the top's tree stage compares its registers'
+mean arrival with the lane pins' mean arrival plus the clock file's figure, at SS and FF, on the
+placement estimate. While the difference at SS is 10 ps or more, it adds a BUFx4 delay buffer ahead
+of the lane trunk when the top's registers are late, or ahead of the top's trees when they are early.
+It stops when the difference falls under 10 ps or changes sign, and fails after 20 buffers. The
+difference at FF is reported. On R08's placement the stage added two delay buffers and ended at
++3.0 ps at SS and +3.4 ps at FF (R10).
+
+Before R10 the stage balanced to the lane view's max_clock_tree_path (296.4 ps at SS in R08). That is
+the lane's latest clock sink, an SRAM, 55 ps after the lane's registers. Extracted, the lanes'
+registers then came 26 ps before the top's on the mean at SS (R08, re-measured in R10).
+
+5.3 SRAM clock schedule and clock check
+---------------------------------------
+
+The frame queues are clocked ahead of the top's registers on purpose. The registers that write and
+read a queue sit behind the frame builder's clock gates, and a queue fed from the net of the nearest
+gate is clocked about a gate and a buffer level ahead of them. That covers most of the 50 ps of hold
+that its inputs need. Fed from the nearest register leaf, a queue was clocked 50 ps after the
+registers, and its data inputs took most of the hold buffers. The lane's SRAMs come after the lane's
+registers by the way they are fed, 55 ps to 59 ps at SS on R08. Their window states that position,
+which was not designed (R10).
+
+The project's clock check (scripts/clock_report.tcl) times the flat design of both final netlists with
+each level's extraction, one corner a session, at SS and FF, as the flat timing check does. It holds
+the registers of both levels together to 5% of each clock's period (62.5 ps for clk_core), and each
+SRAM's clock pin to a window after the mean arrival of its own block's registers. The windows are
+given in the following table (ps, midway between early and late arrival).
+
+====================================  =====  ==============  ==============
+SRAM                                  Level  SS              FF
+====================================  =====  ==============  ==============
+fakeram7_256x256 (frame queue)        Top    -130 to -40     -70 to -15
+fakeram7_2048x39 (line buffer)        Lane   +30 to +80      +15 to +45
+fakeregfile_128x64 (context table)    Lane   +30 to +80      +15 to +45
+====================================  =====  ==============  ==============
+
+Until R10 the check called extract_parasitics in one session with SS and FF loaded, which annotated
+neither corner, so R08's clock figures were those of ideal wires. One lane register read
+186.10:224.10 ps that way and 253.63:299.92 ps with read_spef for each corner. R08 re-measured with
+the present check, and the release run, give the figures in the following table (ps).
+
+==========================================  ============================  ============================
+Pins                                        R08, re-measured (R10)        R12
+==========================================  ============================  ============================
+Lane clock pins, SS                         182.2 to 187.0
+Lane registers, flat, SS                    425.8 to 472.6, mean 438.5
+Top registers, SS                           442.4 to 509.6, mean 464.4
+Flat register skew, SS                      83.8
+Flat register skew, FF                      60.1
+Frame queues after the top's registers, SS  -108.8, -58.4
+Lane SRAMs after the lane's registers, SS   +55 to +59
+==========================================  ============================  ============================
+
+R08 misses the skew limit at SS by 21.3 ps. The 26 ps between the levels and the tail of header
+registers behind the wide tree net (section 5.1) are the two causes that the present tree addresses.
+
+6. Constraints and the reference register
+=========================================
+
+Each level's SDC gives every port budget from the registers' mean clock arrival, through the sign-off
+command's SDC procedures (at_mean_arrival). Before the tree the budgets count from the clock itself.
+Once the tree is built, the procedure takes the register nearest the registers' mean arrival as the
+reference pin of every port delay, on the arrivals that the session has when the SDC is read. The
+choice does not change when the parasitics change later. Sign-off extracts first and reads the SDC
+after its extraction.
+
+A stage that reads the SDC on wire estimates and the extraction after it counts its port budgets
+from a register picked on estimated arrivals, whose extracted arrival lies off the extracted mean by
+whatever the estimate got wrong for that register. The detailed route, ECO, final and views stages
+therefore open their database without constraints and read the SDC after the extraction, as sign-off
+does. The parasitics under which each stage reads the SDC are given in the following table.
+
+============================================  ============================================================
+Stage or check                                Parasitics when the SDC is read
+============================================  ============================================================
+Synthesis timing, floorplan, placement        Before the tree. Budgets count from the clock
+Clock tree                                    Placement estimate with the built tree, before repair
+Global route                                  Placement estimate, on opening the tree's database
+Detailed route                                The stage's own OpenRCX extraction
+ECO                                           The detailed route's extraction
+Final                                         The final extraction of each corner
+Views of a routed level                       The final extraction of the view's corner
+Flat timing, clock check, exception report    The final extraction of both levels
+============================================  ============================================================
+
+The hand-off timing views carry the port budgets in their arcs. Each is written in a session of one
+corner with that corner's final extraction, as sign-off times each corner. The effect of this order
+on the difference between the route stage and sign-off (section 7) is first measured in R12.
+
+7. Stage setup margins
 ======================
 
+7.1 Derivation
+--------------
+
 Every stage from synthesis to detailed route must show a setup slack at SS, in functional mode, of
-at least its margin (specification, section 9.7). A margin is what the later stages may still take
-from the path, so it shrinks as each stage fixes more of what decides the path delay. Synthesis maps
-for 1,250 - 190 = 1,060 ps, and each repair from placement on repairs to its stage's margin. The
-margins and the slack each stage reached are given in the following table (ps).
+at least its margin (specification, section 9.7). Sign-off needs 0 ps. The margins are built upward
+from sign-off. Each stage keeps the next stage's margin plus an allowance for what it does not yet
+see, as the following table shows. Synthesis maps for 1,250 - 190 = 1,060 ps, the floorplan stage
+only reports, and each stage from placement on repairs setup to its own margin. The ECO repairs to
+the detailed route's margin, and the final stage, which adds only fill, keeps 0 ps. The measured
+columns give the change of worst slack at SS from the stage to the next (ps), after the next stage's
+repair. The detailed route's row gives the change to sign-off.
 
-==============  ======  ===========================================  ========  ========  ========  ========  =======
-Stage           Margin  Not yet seen at this stage                   Lane R08  Top R08   Lane R09  Top R09   Release
-==============  ======  ===========================================  ========  ========  ========  ========  =======
-Synthesis       190     Cell places, wires, scan muxes, clock tree,  +383.0    +356.4    \-        \-
-                        repair
-Floorplan       150     Cell places and wires, with macros and       +371.1    +356.4    \-        \-
-                        pins now fixed
-Placement       75      Clock tree, hold buffers and routed lengths  +143.2    +111.4    +198.0    +117.2
-Clock tree      50      Routed lengths and layer use                 +77.7     +59.3     +59.7     +63.6
-Global route    25      Detailed wiring and extracted parasitics     +81.7     +52.9     +80.0     +27.1
-Detailed route  10      Difference between the flow's extraction     +96.6     +83.3     +64.7     +85.2
-                        and sign-off's
-ECO             10      As detailed route                            +96.6     +83.3     \-        \-
-Final           0                                                    +96.6     +83.3     \-        \-
-Sign-off        0       Limit of the sign-off command                +89.5     +65.5     +53.7     \-
-==============  ======  ===========================================  ========  ========  ========  ========  =======
+==============  ======  =========  ========================================  ========  ========  ========  ========  ========
+Stage           Margin  Allowance  Seen first at the next stage              Lane R08  Top R08   Lane R09  Top R09   Top R10
+==============  ======  =========  ========================================  ========  ========  ========  ========  ========
+Synthesis       190     40         Scan muxes (flop swap at the floorplan)   -11.9     0.0       \-        \-        \-
+Floorplan       150     75         Cell places and wires                     -227.9    -245.0    \-        \-        \-
+Placement       75      25         Clock tree and hold buffers               -65.5     -52.1     -138.3    -53.6     -47.7
+Clock tree      50      25         Routed lengths and layer use              +4.0      -6.4      +20.3     -36.5     -15.6
+Global route    25      15         Detailed wiring and extracted parasitics  +14.9     +30.4     -15.3     +58.1     \-
+Detailed route  10      10         Sign-off's own extraction and timing      -7.1      -17.8     -11.0     \-        \-
+==============  ======  =========  ========================================  ========  ========  ========  ========  ========
 
-Every stage met its margin in R08 and R09, the top's global route in R09 by 2.1 ps. In R08 the
-top lost 245.0 ps in placement, 52.1 ps in the tree stage and 6.4 ps at global route, and gained
-30.4 ps at detailed route, where extraction gives less than the estimates. Sign-off then read 17.8 ps
-less than the route stage at the top and 7.1 ps less in the lane. At the top that difference is
-larger than the detailed route margin of 10 ps, and did not show only because the stage kept
-73.3 ps over its margin.
+Where a change exceeds its allowance, the next stage's repair takes it back, as long as the stage
+before kept enough slack. From placement to the tree the changes are far larger than 25 ps. Before its
+own repair the tree stage read +25.0 ps in the lane and +48.2 ps at the top, and its repair brought
+both above 50 ps (R08, the stage's log). From the tree to global route, R09's top lost 36.5 ps and
+ended 2.1 ps over the global route margin. The global-route estimate shows a tail of late top
+registers behind the wide tree nets, which the placement estimate does not (R10). With BUFx24 on those
+nets the step was -15.6 ps, against -31.6 ps without (R10, variants B and A).
 
-The margins are those of the specification, and none was lowered.
+Two allowances are not backed by a later repair. Detailed route does not repair, and the ECO repairs
+only below the detailed route margin, so the global route margin covers a loss of up to 15 ps into
+detailed route. The lane lost 15.3 ps there in R09. After the ECO nothing repairs, and the detailed
+route margin must cover the difference between the flow's extraction and timing and sign-off's own.
+That difference was 17.8 ps at the top in R08 and 11.0 ps in the lane in R09, more than 10 ps. It did
+not show, because the route stage kept 73.3 ps and 54.7 ps over its margin. The margins are those of
+the specification, and none was lowered.
 
-5. Hold margin
+7.2 Slack by stage
+------------------
+
+The worst setup slack of each stage at SS is given in the following table (ps). R08 ran the flow of
+commit 180f59a, R09 the flow of commit 076328a with the fitted layer values, and R10 the top's tree
+stage and global route of commit 0dbd304 (variant B) on R08's placement. The R12 columns take the
+release run's stage reports and its sign-off runs.
+
+==============  ======  ========  ========  ========  ========  ========  ========  ========
+Stage           Margin  Lane R08  Top R08   Lane R09  Top R09   Top R10   Lane R12  Top R12
+==============  ======  ========  ========  ========  ========  ========  ========  ========
+Synthesis       190     +383.0    +356.4    \-        \-        \-
+Floorplan       150     +371.1    +356.4    \-        \-        \-
+Placement       75      +143.2    +111.4    +198.0    +117.2    \-
+Clock tree      50      +77.7     +59.3     +59.7     +63.6     +63.7
+Global route    25      +81.7     +52.9     +80.0     +27.1     +48.1
+Detailed route  10      +96.6     +83.3     +64.7     +85.2     \-
+ECO             10      +96.6     +83.3     \-        \-        \-
+Final           0       +96.6     +83.3     \-        \-        \-
+Sign-off        0       +89.5     +65.5     +53.7     \-        \-
+==============  ======  ========  ========  ========  ========  ========  ========  ========
+
+Every stage met its margin in R08, R09 and R10. R09's top did not complete sign-off.
+
+8. Hold margin
 ==============
 
-Every hold repair from the clock tree on (clock tree, global route and ECO stages) keeps a hold
-margin at FF: 10 ps in the lane and 15 ps at the top. The lane keeps more than it needs alone,
-because its paths read a few ps worse when timed flat inside the top. The top's margin covers what
-hold loses between the tree stage and the extracted route, where the clock arrivals change from the
-tree stage's estimates to extraction. With 5 ps, run R07's top went from +1.4 ps after the tree to
--9.4 ps after detailed route. With 15 ps, R08's top lost 9.9 ps over the same stages. Hold at FF
-after each stage is given in the following table (ps).
+Every hold repair from the clock tree on (tree stage, global route and ECO) keeps a hold margin at
+FF of 10 ps at both levels. The ECO repairs hold only when the extracted route shows a hold miss, and
+then to the same margin. The lane keeps 10 ps because its paths read a few ps worse when timed flat
+inside the top than alone.
 
-==============  ========  ========
-Stage           Lane R08  Top R08
-==============  ========  ========
-Placement       +3.3      -4.9
-Clock tree      +8.9      +13.5
-Global route    +10.1     +10.4
-Detailed route  +7.7      +3.6
-Sign-off        +7.7      +4.4
-Flat timing     \-        +4.4
-==============  ========  ========
+The top's margin covers what hold loses between the tree stage and the extracted route. R07's top,
+with 5 ps, went from +1.4 ps after the tree to -9.4 ps after detailed route. R08's top, with 15 ps,
+lost 9.9 ps over the same stages, with a clock wire value that put the tree stage's insertion delay
+10% to 12% above extraction (section 4.2). With the present value the estimate lies 3.6% to 4.1%
+above extraction at the registers, and the top keeps the lane's 10 ps.
 
-The top's tree stage inserted 3,818 hold buffers (R08). Detailed route left +3.6 ps, so the ECO
-stage had nothing to repair at either level.
+A larger margin bought 0.4 ps of hold at global route. On R08's placement with the present tree, 15 ps made
+the tree stage insert 3,451 hold buffers against 1,939 with 10 ps, which is 1,512 more buffers and
+110 um2. Global route then ended at +2.3 ps against +1.9 ps, because its repair stopped on the same
+scan paths (RSZ-0064) in both (R10). Hold at FF after each stage is given in the following table (ps).
 
-6. Settings by stage
+====================  ========  ========  ========  ========  ========
+Stage                 Lane R08  Top R08   Top R10   Lane R12  Top R12
+====================  ========  ========  ========  ========  ========
+Hold margin           10        15        10        10        10
+Placement             +3.3      -4.9      \-
+Clock tree            +8.9      +13.5     +7.8
+Global route          +10.1     +10.4     +1.9
+Detailed route        +7.7      +3.6      \-
+Sign-off              +7.7      +4.4      \-
+Flat timing           \-        +4.4      \-
+Hold buffers at tree  502       3,818     1,939
+====================  ========  ========  ========  ========  ========
+
+R08's lane figure of 502 hold buffers is from the tree stage's log. Detailed route left +3.6 ps at
+the top in R08, so the ECO stage had nothing to repair at either level.
+
+9. Settings by stage
 ====================
 
 The settings of flow/settings.tcl and the level scripts are given in the following table.
@@ -337,34 +609,40 @@ Stage           Settings
 ==============  ========================================================================================
 Synthesis       ABC period 1,060 ps, load 3.9 fF, driver BUFx2_ASAP7_75t_R, all three Vts, flops from
                 RVT, Kogge-Stone adders, no full-adder cells
-Floorplan       Lane 42.024 by 174.15 um. Top core sized for 52% flat utilization, 1.1 times as wide as
-                tall, 2.16 um between die and core. Macro halo 1.512 by 0.540 um, taps every 25 um
+Floorplan       Lane 42.024 by 174.15 um. Top core fixed at 250.880 by 227.880 um, 2.16 um between die
+                and core. Macro halo 1.512 by 0.540 um, taps every 25 um
 Placement       Density 0.62 (lane) and 0.55 (top), one site of padding each side, repair up to 70% (lane)
                 and 85% (top) utilization, slew and capacitance margins 10%
 Scan            Lane chains 0 and 1 on clk_core. Top chains 8 to 14 on clk_core and 15 on hclk. Chains
                 stitched by location in bands of 8 um
-Clock tree      SRAM clock pins off the tree during the build, registers over 40 um from their leaf on a
-                buffer of their own, clock routing from M4 up, top registers balanced to the lanes within
-                10 ps on the estimates
+Clock tree      SRAM and lane clock pins off the tree during the build and fed after it, BUFx24 on top tree
+                nets that drive more than 8 buffers, registers over 40 um from their leaf on a buffer of
+                their own, clock routing from M4 up. The top's registers balanced to the lanes' mean
+                register arrival within 10 ps at SS, with at most 20 delay buffers. Hold margin 10 ps at
+                both levels
 Global route    Capacity kept free for the detailed router 0.15 on M2 and 0.25 on M3 to M7. 50 congestion
-                iterations. Antenna repair of 5 iterations at a 10% ratio margin
-Detailed route  64 iterations at most. The stage fails on any DRC marker
-ECO             Repair to the route margin, clock nets and their drivers untouched, only changed nets
-                routed again
+                iterations. Antenna repair of 5 iterations at a 10% ratio margin. Hold margin 10 ps
+Detailed route  64 iterations at most. The stage fails on any DRC marker. SDC read after the extraction
+ECO             Repair to the detailed route margin and the hold margin, clock nets and their drivers
+                untouched, only changed nets routed again. SDC read after the route's extraction
+Final           Fill in all three Vt flavours, extraction for SS, TT and FF. SDC read after the extraction
+Views           One corner a session, SDC without port drivers, read after the corner's extraction
 Every stage     8 threads a session. Setup reported at SS, corners SS and FF in every repair
 ==============  ========================================================================================
 
-7. Threads and run times
-========================
+10. Threads and run times
+=========================
 
 Every OpenROAD stage runs with 8 threads, set in flow/settings.tcl so that runs repeat. Yosys runs on
-one, and make ran the two levels' synthesis side by side. The run time of each stage in R08 is given
-in the following table. It is taken from each log's creation to the last write of the log or of the
-stage's database, and the detailed router's own elapsed and CPU times are given beside it.
+one, and make ran the two levels' synthesis side by side. The run time of each stage is given in the
+following table. It is taken from each log's creation to the last write of the log or of the stage's
+database, and the detailed router's own elapsed and CPU times are given beside it. The R12 columns
+take the release run's times, measured the same way.
 
-==================  =================================  =================================
-Stage               ctb_lane (R08)                     ctb_top (R08)
-==================  =================================  =================================
+==================  =================================  =================================  ==========  ==========
+Stage               ctb_lane (R08)                     ctb_top (R08)                      ctb_lane    ctb_top
+                                                                                          (R12)       (R12)
+==================  =================================  =================================  ==========  ==========
 Synthesis           12 s                               22 s
 Synthesis timing    14 s                               16 s
 Floorplan           15 s                               21 s
@@ -379,26 +657,29 @@ Views               36 s, three corners                2 min 23 s, three corners
                                                        (hand-off)
 GDS                 about 50 s                         about 35 s
 Sum to GDS          about 14 min                       about 64 min
-==================  =================================  =================================
+==================  =================================  =================================  ==========  ==========
 
-Detailed routing takes 59% of the lane's time and 77% of the top's, and the router keeps about 7 of
-its 8 threads busy (6.8 in the lane and 7.1 at the top). The top waits for the lane's views, so a
-build from a clean checkout takes about 77 min of stage time. The sign-off runs of R08 took about
+In R08 detailed routing took 59% of the lane's time and 77% of the top's, and the router kept about 7
+of its 8 threads busy (6.8 in the lane and 7.1 at the top). The top waits for the lane's views, so a
+build from a clean checkout took about 77 min of stage time. The sign-off runs of R08 took about
 8.5 min for the lane (-j 8) and about 17 min for the top (-j 12).
 
-8. Open points
-==============
+11. Open points
+===============
 
-The following points of the baseline were open at R08.
+The following points of the baseline are open before R12.
 
-- The layer RC share (90% of long nets within 15%) is missed at both levels, and cannot be met by
-  per-layer values (section 3.2). The fitted values of section 3.3 are not in the flow.
-- The top's tree stage balances its registers to each lane's clock pin plus the lane view's maximum
-  clock tree path. That is the latest clock sink in the lane, its context table's clock pin (296.4 ps
-  at SS), while the lane's registers average 235.0 ps (R08). The tree stage's estimates put the
-  lanes' clock pins at 231.4 ps and the top's registers at 519.4 ps on the mean at SS, and
-  extraction puts them at 184.6 and 463.9 ps (R08, with the SDC's port driver). Balanced so, the
-  lanes' registers are clocked 44.9 ps before the top's on the mean at SS once extracted
-  (Perovskite-CTB integration notes, section 2.2).
-- The route-to-sign-off difference at the top (17.8 ps) exceeds the detailed route margin (section 4).
-- The ECO's second routing attempt, after DRT-1231, has not yet run on a real stop.
+- The layer RC share (90% of long nets within 15%) is missed at both levels after three attempts, and
+  cannot be met by an estimate before detailed routing (section 4.5). The totals are met.
+- The difference between the route stage and sign-off (17.8 ps at the top in R08, 11.0 ps in the lane
+  in R09) exceeds the detailed route margin of 10 ps (section 7.1). R12 is the first run that reads
+  the SDC after the extraction in the route stage (section 6).
+- Hold at global route ended at +1.9 ps in R10, below the 10 ps margin, where the repair stopped on
+  scan paths. If detailed route loses as much hold as in R07 and R08 (9.9 ps to 10.8 ps), the ECO
+  stage repairs hold for the first time, and its second routing attempt after DRT-1231 has not yet
+  run on a real stop.
+- The flat register skew of R08 (83.8 ps at SS against 62.5 ps) has not yet been measured on a tree
+  built with the balancing of section 5.2 and BUFx24. R10's variants were not routed.
+- The window of the lane SRAMs follows from their feed and was not designed (section 5.3).
+- The top's clock wires use the lane's extracted 0.142 fF/um, where the top's own extraction gives
+  0.151 fF/um (section 4.2).

@@ -565,9 +565,36 @@ integration notes (Perovskite-CTB integration notes, section 4).
 
 clk_core enters at the south centre and drives one tree for the top's registers, the frame queues
 and the four lanes' clock pins. Each lane builds its own tree from its clock pin. The top's tree is
-balanced to the lanes' insertion delay as their views give it, so that the channel registers on both
-sides of a lane's edge see one clock. hclk drives a separate small tree for the AHB bridge. There are
-no divided or generated clocks.
+balanced to the lanes' registers: the lane's views give the registers' mean clock arrival behind the
+clock pin at each corner, and the top's registers are brought within 10 ps at SS of the lane pins'
+arrival plus that figure, so that the channel registers on both sides of a lane's edge see one
+clock. hclk drives a separate small tree for the AHB bridge. There are no divided or generated
+clocks.
+
+The tree stages estimate clock wires at the capacitance that OpenRCX gives per routed um of clock
+net (0.142 fF, run R08) with M5's resistance. On R08's routed trees this puts the estimated mean
+register arrival 3.6% (lane) and 4.1% (top) above the extracted one at SS (run R10). A tree net that
+drives more than 8 buffers gets a BUFx24 driver.
+
+The registers of both levels, flat, must lie within 5% of the clock period (62.5 ps) of each other
+at SS and FF. The SRAMs are clocked on a schedule of their own, which the clock check holds each SRAM
+to, measured from the mean arrival of the registers of its own block. The schedule is given in the
+following table.
+
+==================  ==============  ==============  ============================================
+SRAM                SS, ps          FF, ps          Reason
+==================  ==============  ==============  ============================================
+Frame queue         -130 to -40     -70 to -15      Fed from the net of the nearest clock gate,
+(fakeram7_256x256)                                  one gate and one buffer level ahead of the
+                                                    frame builder's registers, so that its inputs
+                                                    need fewer hold buffers
+Line buffer and     +30 to +80      +15 to +45      Fed by a buffer of its own from the net above
+context table                                       the nearest leaf, at the macro's clock pin on
+                                                    its edge; run R08 measured +55 to +59 ps at SS
+                                                    and +25 to +36 ps at FF. This follows from the
+                                                    feed, not from a timing need, and sign-off
+                                                    times every path with it
+==================  ==============  ==============  ============================================
 
 Clock gating is explicit, through ctb_clock_gate (the kit's ICGx1, with SE tied to scan_en), one gate
 for each register bank with a common enable: the lane pipeline (its advance), the frame builder's
@@ -619,11 +646,12 @@ in this section.
 9.8 Hold margin and ECO
 -----------------------
 
-Hold repair from the clock tree on keeps a margin at FF: 10 ps in the lane and 15 ps at the top.
-The lane keeps more than it needs alone, because its paths read a few ps worse when timed flat inside
-the top. The top first kept 5 ps and lost 10 to 15 ps of it between the clock tree and the extracted
-route, since the tree stage's wire estimates give about twice the extracted insertion delay (run
-R07).
+Hold repair from the clock tree on keeps a margin of 10 ps at FF at both levels. The lane keeps more
+than it needs alone, because its paths read a few ps worse when timed flat inside the top. The top
+kept 15 ps while the tree stage's clock wire estimate was 10 to 12% above extraction (run R08). With
+the clock wires set from extraction (section 9.5), 15 ps took 1,512 more hold buffers than 10 ps for
+the same hold at global route (run R10), so the top keeps 10 ps and the ECO stage repairs what the
+extracted route still misses.
 
 The ECO stage repairs what the extracted route still misses, on the routed database. It leaves the
 clock network as routed: clock nets and the cells that drive them are marked dont_touch, and
@@ -781,9 +809,10 @@ Check                     What it does
 ========================  =========================================================================
 Scan shift                Simulates the final netlists in shift mode and passes a pattern through
                           each of the 16 chains, checking each chain's length and output
-Reset, four-state         Simulates the final netlists in Icarus from unknown flop and memory
-                          states through both resets, and fails if sen0_ready, sen1_ready,
-                          mac_tvalid, ahb_readyout or ahb_resp is unknown after reset
+Reset, four-state         Simulates the RTL, elaborated into plain Verilog by Yosys, in Icarus from
+                          unknown flop and memory states through both resets, and fails if
+                          sen0_ready, sen1_ready, mac_tvalid, ahb_readyout or ahb_resp is unknown
+                          after reset. The final netlists are not simulated in four states
 Flat timing               Reads both levels' final netlists and parasitics in OpenSTA, every lane
                           copy by its instance, in both modes at SS and FF, and fails on any path
                           from an input port to an output port (IF-TM-01)
@@ -791,8 +820,19 @@ Utilization               Computes the utilization of section 9.2 and the lane's
                           section 9.3
 SLVT share                Counts SLVT cells against all cells of both levels at every stage from
                           placement on, against 28%
-Clock skew                Measures skew across the levels, between the top's registers, the lanes'
-                          registers and the SRAM clock pins, which sign-off does not count
+Clock skew                Times both levels' final netlists flat with their extraction, one corner
+                          a session, holds the registers of both levels to 5% of the period at SS
+                          and FF and each SRAM to its schedule of section 9.5
+Timing exceptions         Counts the endpoints of every exception of ctb_top in both modes, and
+                          fails on one that is not a synchroniser's first stage, a reset
+                          synchroniser's input or handshake data that the crossing proof covers
+Crossing proof            Proves with SymbiYosys that the handshake data captured across clk_core
+                          and hclk is stable around its capture, shows the proof failing on three
+                          damaged copies of the RTL and on a 2:1 clock ratio, and runs the same
+                          assertions in the top bench's twelve runs
+Hand-off SDC              Times each stand-alone hand-off SDC file in OpenSTA with nothing else
+                          loaded and compares it with the project's SDC and the final stage
+                          (make views-handoff)
 Layer RC correlation      Compares placement and global-route wire estimates with OpenRCX
                           extraction of the routed block: total wire capacitance within 5%, and
                           90% of nets over 20 um within 15%, for each level

@@ -15,9 +15,10 @@ set modes       {func shift}
 set corners     {SS TT FF}
 
 # The generator writes the project SDC's figures to 1 fs from the same database and extraction, so
-# the two agree to rounding. The final stage prints 0.1 ps and picked its reference registers before
-# extraction: its worst path must agree to 0.2 ps once moved by the shift of its port's reference
-# arrival, and its worst slack within 0.2 ps plus the shifts of all clocks.
+# the two agree to rounding. The final stage prints 0.1 ps and times both corners in one session,
+# where its reference registers can differ from those of one corner alone: its worst path must agree
+# to 0.2 ps once moved by the shift of its port's reference arrival, and its worst slack within 0.2 ps
+# plus the shifts of all clocks.
 set project_tolerance_ps 0.01
 set final_tolerance_ps   0.2
 set limit_text "every slack within $project_tolerance_ps ps of the project SDC; the final stage's worst\
