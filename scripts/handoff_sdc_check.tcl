@@ -82,7 +82,9 @@ proc time_one {mode corner} {
     append statement " [string trimright $line \\]"
     if {[string match {*\\} $line]} continue
     set words [regexp -all -inline {\S+} $statement]
-    if {[lindex $words 0] ni $sdc_commands || [regexp {[$;]|\msource\M|\mproc\M} $statement]} {
+    # Names in braces may hold a '$' (Yosys register names); outside them it would be a variable
+    regsub -all {\{[^{}]*\}} $statement {} bare
+    if {[lindex $words 0] ni $sdc_commands || [regexp {[$;]|\msource\M|\mproc\M} $bare]} {
       error "$sdc line $number is no plain SDC statement"
     }
     foreach {match query} [regexp -all -inline {\[([a-z_]+)} $statement] {
