@@ -42,6 +42,7 @@ bench:
 # Damaged copies
 # ===========================================================================
 # Each copy must fail the proof, and with bench = yes the bench too, in the named check instance.
+# The proof's log names the copy by its resolved path, which differs where the build folder is a link.
 # $(1) name, $(2) file under rtl/, $(3) sed expression, $(4) instance, $(5) bench run, or no
 define fault
 faults: fault-$(1)
@@ -53,7 +54,7 @@ fault-$(1):
 	sed -i '$(3)' $(RUNS)/fault-$(1)/rtl/$(2)
 	! cmp -s $(ROOT)/rtl/$(2) $(RUNS)/fault-$(1)/rtl/$(2)
 	cd $(RUNS)/fault-$(1)/formal && ! $(SBY) -f ctb_crossing.sby -d ../prove prove > ../prove.log
-	grep -q "Copy '$(RUNS)/fault-$(1)/formal/../rtl/$(2)'" $(RUNS)/fault-$(1)/prove.log
+	grep -q "Copy '[^']*/fault-$(1)/formal/../rtl/$(2)'" $(RUNS)/fault-$(1)/prove.log
 	grep -q "DONE (FAIL" $(RUNS)/fault-$(1)/prove.log
 	grep -q "failed assertion .*$(4).* at ctb_crossing_checks.sv" $(RUNS)/fault-$(1)/prove.log
 	if [ "$(5)" != "no" ]; then \
