@@ -137,11 +137,13 @@ DR-19   A frame_start between the two       Medium    CTRL.COMMIT: a frame_start
         snapshot for a whole image                    section 6.4)
 ======  ==================================  ========  ==================================  ===========================  ======
 
-3. State after run R08
-======================
+3. State at release 1.0
+=======================
 
-Every covering run of both tables passes on the RTL of commit a900867 (signoff design and bench at
-ctb_top and ctb_lane). Run R08 built both levels from that RTL, and sign-off's gate-level check
-passes every run on the final netlists of both levels, the directed cases of DR-14 to DR-19 among
-them. The utilization check of DR-09 passed with 52.2% flat and a lane box used to 67.0% (run R08).
-Every finding but DR-11, which does not apply, is therefore closed.
+Every covering run of both tables passes on the RTL of commit a900867, which release 1.0 (commit
+bc8fec6, run R12) keeps unchanged: sign-off's design and bench checks pass at ctb_top and ctb_lane,
+and its gate-level check passes every run on the final netlists of both levels, the directed cases of
+DR-14 to DR-19 among them. The handshake data across clk_core and hclk that DR-16 and DR-18 concern
+is also covered by the crossing proof and its assertions in all twelve bench runs (make checks). The
+utilization check of DR-09 passes with 51.9% flat and a lane box used to 66.9% (run R12). Every
+finding but DR-11, which does not apply, is therefore closed.

@@ -18,8 +18,8 @@ flow of commit 180f59a and gave SIGNOFF PASS at both. The flow has changed since
 the layer values fitted to extraction, which are now in the flow. Run R10 correlated the clock wire
 estimate and the clock arrivals with extraction and changed the top's tree and the hold margin. Run
 R11 made a third layer RC attempt, which is not in the flow. This document describes the flow after
-those changes. The release run R12 rebuilds both levels with it, and its figures go into the columns
-and rows marked R12, which stay empty until that run has been read.
+those changes. The release run R12 rebuilt both levels with it from commit bc8fec6, with make signoff
+in a clean clone, and its figures are in the columns and rows marked R12.
 
 1. Stages
 =========
@@ -180,17 +180,20 @@ SLVT cap            28% of cells                                     Section 2.6
 ABC maps from all three Vts, and repair takes SLVT freely. Each repair stage (placement, clock tree,
 global route) ends by swapping the SLVT cells with the most setup slack back to LVT until the SLVT
 share is at most 28% of the level's cells, and each stage report gives the share. The shares of R08
-are given in the following table.
+and R12 are given in the following table.
 
 ============  ==========  ==========  ==========  ============  ==========
 Level         Synthesis   Placement   Clock tree  Global route  Final
 ============  ==========  ==========  ==========  ============  ==========
-ctb_lane      6.3%        2.0%        2.0%        2.0%          2.0%
-ctb_top       7.5%        2.9%        2.6%        2.6%          2.6%
-Flat          \-          \-          \-          \-            2.3%
+ctb_lane R08  6.3%        2.0%        2.0%        2.0%          2.0%
+ctb_top R08   7.5%        2.9%        2.6%        2.6%          2.6%
+Flat R08      \-          \-          \-          \-            2.3%
+ctb_lane R12  6.3%        2.0%        2.0%        2.0%          2.0%
+ctb_top R12   7.5%        2.9%        2.8%        2.8%          2.8%
+Flat R12      \-          \-          \-          \-            2.4%
 ============  ==========  ==========  ==========  ============  ==========
 
-The cap did not act in R08, since the shares stayed far below 28% from placement on.
+The cap did not act in R08 or R12, since the shares stayed far below 28% from placement on.
 
 3. Top outline and utilization
 ==============================
@@ -214,7 +217,7 @@ Run      Flat          Lane box      Note
 =======  ============  ============  ==================================================
 R08      52.2%         67.0%         Final databases. The check then allowed 49% to 55%
 R09      52.1%         66.9%         Final databases
-R12
+R12      51.9%         66.9%         Final databases, band 51.5% to 53%
 =======  ============  ============  ==================================================
 
 4. Layer RC
@@ -288,6 +291,20 @@ With R08's value the tree stage's insertion delay was 10% to 12% above extractio
 twice the extracted insertion delay. That figure came from a clock check that read ideal wires
 (section 5.3), and does not hold.
 
+R12 built its trees with the flow's value. The tree stage's estimate of the registers' mean arrival
+at SS and the extracted figures of the routed levels are given in the following table (ps, R12).
+
+==========  ==================  =============================================  ==========
+Level       Tree stage          Extracted                                      Estimate
+                                                                               high by
+==========  ==================  =============================================  ==========
+ctb_lane    299.7               288.2, the lane alone, func SDC with its port  +4.0%
+                                driver
+ctb_top     454.3               428.6, flat clock check                        +6.0%
+==========  ==================  =============================================  ==========
+
+The lane's figure matches the 3.6% that R10 predicted. The top's lies 1.9 points above R10's 4.1%.
+
 4.3 Correlation
 ---------------
 
@@ -302,14 +319,16 @@ Level       Estimate      Long nets   R08 (R08's       R09 (the flow's  R11 (usa
                                       values)          values)          scaled, not in
                                                                         the flow)
 ==========  ============  ==========  ===============  ===============  ===============  ==========
-ctb_lane    Placement     535         +5.5%, 72.1%     +1.5%, 76.2%     +0.2%, 85.4%
-ctb_lane    Global route  535         +24.6%, 60.0%    +1.2%, 58.7%     +1.1%, 83.6%
-ctb_top     Placement     2,984       +5.9%, 61.1%     +1.8%, 64.0%     -0.4%, 81.6%
-ctb_top     Global route  2,984       +21.9%, 52.6%    +1.2%, 57.2%     +0.2%, 76.7%
+ctb_lane    Placement     535         +5.5%, 72.1%     +1.5%, 76.2%     +0.2%, 85.4%     +1.8%, 77.0%
+ctb_lane    Global route  535         +24.6%, 60.0%    +1.2%, 58.7%     +1.1%, 83.6%     +1.3%, 61.6%
+ctb_top     Placement     2,984       +5.9%, 61.1%     +1.8%, 64.0%     -0.4%, 81.6%     +2.4%, 64.0%
+ctb_top     Global route  2,984       +21.9%, 52.6%    +1.2%, 57.2%     +0.2%, 76.7%     +1.3%, 55.8%
 ==========  ============  ==========  ===============  ===============  ===============  ==========
 
 The flow's values bring every total within 5% and leave the shares far below 90%. R11's figures were
 measured on R09's databases, with the placement figures taken on the global-route database's routes.
+The long nets column counts R08's nets. R12 counted 544 long nets in the lane and 2,994 at the top,
+and its layer RC check failed on the shares alone (R12).
 
 4.4 Third attempt
 -----------------
@@ -414,11 +433,14 @@ placement estimate. While the difference at SS is 10 ps or more, it adds a BUFx4
 of the lane trunk when the top's registers are late, or ahead of the top's trees when they are early.
 It stops when the difference falls under 10 ps or changes sign, and fails after 20 buffers. The
 difference at FF is reported. On R08's placement the stage added two delay buffers and ended at
-+3.0 ps at SS and +3.4 ps at FF (R10).
++3.0 ps at SS and +3.4 ps at FF (R10). In R12 it added two delay buffers and ended at -1.5 ps at SS
+and +0.6 ps at FF (R12).
 
 Before R10 the stage balanced to the lane view's max_clock_tree_path (296.4 ps at SS in R08). That is
 the lane's latest clock sink, an SRAM, 55 ps after the lane's registers. Extracted, the lanes'
-registers then came 26 ps before the top's on the mean at SS (R08, re-measured in R10).
+registers then came 26 ps before the top's on the mean at SS (R08, re-measured in R10). With the
+present balancing the flat clock check puts them 6.0 ps after the top's at SS and 1.9 ps after at FF
+(R12).
 
 5.3 SRAM clock schedule and clock check
 ---------------------------------------
@@ -453,17 +475,19 @@ the present check, and the release run, give the figures in the following table 
 ==========================================  ============================  ============================
 Pins                                        R08, re-measured (R10)        R12
 ==========================================  ============================  ============================
-Lane clock pins, SS                         182.2 to 187.0
-Lane registers, flat, SS                    425.8 to 472.6, mean 438.5
-Top registers, SS                           442.4 to 509.6, mean 464.4
-Flat register skew, SS                      83.8
-Flat register skew, FF                      60.1
-Frame queues after the top's registers, SS  -108.8, -58.4
-Lane SRAMs after the lane's registers, SS   +55 to +59
+Lane clock pins, SS                         182.2 to 187.0                Not reported by the check
+Lane registers, flat, SS                    425.8 to 472.6, mean 438.5    421.6 to 466.6, mean 434.6
+Top registers, SS                           442.4 to 509.6, mean 464.4    410.4 to 456.4, mean 428.6
+Flat register skew, SS                      83.8                          56.2
+Flat register skew, FF                      60.1                          34.1
+Frame queues after the top's registers, SS  -108.8, -58.4                 -105.7, -54.9
+Lane SRAMs after the lane's registers, SS   +55 to +59                    +54.7 to +59.8
 ==========================================  ============================  ============================
 
 R08 misses the skew limit at SS by 21.3 ps. The 26 ps between the levels and the tail of header
 registers behind the wide tree net (section 5.1) are the two causes that the present tree addresses.
+R12, built with that tree, keeps 6.3 ps under the limit at SS (56.2 ps, 4.5% of the period), and
+every SRAM clock pin lies inside its window at SS and FF (R12).
 
 6. Constraints and the reference register
 =========================================
@@ -495,8 +519,9 @@ Flat timing, clock check, exception report    The final extraction of both level
 ============================================  ============================================================
 
 The hand-off timing views carry the port budgets in their arcs. Each is written in a session of one
-corner with that corner's final extraction, as sign-off times each corner. The effect of this order
-on the difference between the route stage and sign-off (section 7) is first measured in R12.
+corner with that corner's final extraction, as sign-off times each corner. R12 is the first run
+with this order. Its sign-off setup slack at SS lay 2.3 ps (lane) and 1.7 ps (top) below the route
+stage's, against 17.8 ps at the top in R08 and 11.0 ps in the lane in R09 (section 7).
 
 7. Stage setup margins
 ======================
@@ -513,16 +538,16 @@ the detailed route's margin, and the final stage, which adds only fill, keeps 0 
 columns give the change of worst slack at SS from the stage to the next (ps), after the next stage's
 repair. The detailed route's row gives the change to sign-off.
 
-==============  ======  =========  ========================================  ========  ========  ========  ========  ========
-Stage           Margin  Allowance  Seen first at the next stage              Lane R08  Top R08   Lane R09  Top R09   Top R10
-==============  ======  =========  ========================================  ========  ========  ========  ========  ========
-Synthesis       190     40         Scan muxes (flop swap at the floorplan)   -11.9     0.0       \-        \-        \-
-Floorplan       150     75         Cell places and wires                     -227.9    -245.0    \-        \-        \-
-Placement       75      25         Clock tree and hold buffers               -65.5     -52.1     -138.3    -53.6     -47.7
-Clock tree      50      25         Routed lengths and layer use              +4.0      -6.4      +20.3     -36.5     -15.6
-Global route    25      15         Detailed wiring and extracted parasitics  +14.9     +30.4     -15.3     +58.1     \-
-Detailed route  10      10         Sign-off's own extraction and timing      -7.1      -17.8     -11.0     \-        \-
-==============  ======  =========  ========================================  ========  ========  ========  ========  ========
+==============  ======  =========  ========================================  ========  ========  ========  ========  ========  ========  ========
+Stage           Margin  Allowance  Seen first at the next stage              Lane R08  Top R08   Lane R09  Top R09   Top R10   Lane R12  Top R12
+==============  ======  =========  ========================================  ========  ========  ========  ========  ========  ========  ========
+Synthesis       190     40         Scan muxes (flop swap at the floorplan)   -11.9     0.0       \-        \-        \-        -11.9     0.0
+Floorplan       150     75         Cell places and wires                     -227.9    -245.0    \-        \-        \-        -173.1    -194.7
+Placement       75      25         Clock tree and hold buffers               -65.5     -52.1     -138.3    -53.6     -47.7     -138.3    -67.9
+Clock tree      50      25         Routed lengths and layer use              +4.0      -6.4      +20.3     -36.5     -15.6     +10.1     -5.9
+Global route    25      15         Detailed wiring and extracted parasitics  +14.9     +30.4     -15.3     +58.1     \-        -14.8     +39.5
+Detailed route  10      10         Sign-off's own extraction and timing      -7.1      -17.8     -11.0     \-        \-        -2.3      -1.7
+==============  ======  =========  ========================================  ========  ========  ========  ========  ========  ========  ========
 
 Where a change exceeds its allowance, the next stage's repair takes it back, as long as the stage
 before kept enough slack. From placement to the tree the changes are far larger than 25 ps. Before its
@@ -537,8 +562,10 @@ only below the detailed route margin, so the global route margin covers a loss o
 detailed route. The lane lost 15.3 ps there in R09. After the ECO nothing repairs, and the detailed
 route margin must cover the difference between the flow's extraction and timing and sign-off's own.
 That difference was 17.8 ps at the top in R08 and 11.0 ps in the lane in R09, more than 10 ps. It did
-not show, because the route stage kept 73.3 ps and 54.7 ps over its margin. The margins are those of
-the specification, and none was lowered.
+not show, because the route stage kept 73.3 ps and 54.7 ps over its margin. In R12, whose route
+stage reads the SDC after its extraction (section 6), the difference was 2.3 ps in the lane and 1.7 ps
+at the top, inside the 10 ps. The lane lost 14.8 ps from global route into detailed route, inside the
+15 ps allowance by 0.2 ps (R12). The margins are those of the specification, and none was lowered.
 
 7.2 Slack by stage
 ------------------
@@ -551,18 +578,20 @@ release run's stage reports and its sign-off runs.
 ==============  ======  ========  ========  ========  ========  ========  ========  ========
 Stage           Margin  Lane R08  Top R08   Lane R09  Top R09   Top R10   Lane R12  Top R12
 ==============  ======  ========  ========  ========  ========  ========  ========  ========
-Synthesis       190     +383.0    +356.4    \-        \-        \-
-Floorplan       150     +371.1    +356.4    \-        \-        \-
-Placement       75      +143.2    +111.4    +198.0    +117.2    \-
-Clock tree      50      +77.7     +59.3     +59.7     +63.6     +63.7
-Global route    25      +81.7     +52.9     +80.0     +27.1     +48.1
-Detailed route  10      +96.6     +83.3     +64.7     +85.2     \-
-ECO             10      +96.6     +83.3     \-        \-        \-
-Final           0       +96.6     +83.3     \-        \-        \-
-Sign-off        0       +89.5     +65.5     +53.7     \-        \-
+Synthesis       190     +383.0    +356.4    \-        \-        \-        +383.0    +315.2
+Floorplan       150     +371.1    +356.4    \-        \-        \-        +371.1    +315.2
+Placement       75      +143.2    +111.4    +198.0    +117.2    \-        +198.0    +120.5
+Clock tree      50      +77.7     +59.3     +59.7     +63.6     +63.7     +59.7     +52.6
+Global route    25      +81.7     +52.9     +80.0     +27.1     +48.1     +69.8     +46.7
+Detailed route  10      +96.6     +83.3     +64.7     +85.2     \-        +55.0     +86.2
+ECO             10      +96.6     +83.3     \-        \-        \-        +55.0     +86.2
+Final           0       +96.6     +83.3     \-        \-        \-        +55.0     +86.2
+Sign-off        0       +89.5     +65.5     +53.7     \-        \-        +52.7     +84.5
 ==============  ======  ========  ========  ========  ========  ========  ========  ========
 
-Every stage met its margin in R08, R09 and R10. R09's top did not complete sign-off.
+Every stage met its margin in R08, R09, R10 and R12. R09's top did not complete sign-off. R12's
+sign-off figures are the worst func setup slack at SS of the sign-off runs' timing tables, and the top
+times its lanes by their views (R12).
 
 8. Hold margin
 ==============
@@ -587,17 +616,23 @@ scan paths (RSZ-0064) in both (R10). Hold at FF after each stage is given in the
 Stage                 Lane R08  Top R08   Top R10   Lane R12  Top R12
 ====================  ========  ========  ========  ========  ========
 Hold margin           10        15        10        10        10
-Placement             +3.3      -4.9      \-
-Clock tree            +8.9      +13.5     +7.8
-Global route          +10.1     +10.4     +1.9
-Detailed route        +7.7      +3.6      \-
-Sign-off              +7.7      +4.4      \-
-Flat timing           \-        +4.4      \-
-Hold buffers at tree  502       3,818     1,939
+Placement             +3.3      -4.9      \-        +3.6      -4.8
+Clock tree            +8.9      +13.5     +7.8      +9.0      +6.6
+Global route          +10.1     +10.4     +1.9      +10.0     +10.0
+Detailed route        +7.7      +3.6      \-        +8.8      +5.6
+Sign-off              +7.7      +4.4      \-        +8.8      +5.6
+Flat timing           \-        +4.4      \-        \-        +5.6
+Hold buffers at tree  502       3,818     1,939     417       1,712
 ====================  ========  ========  ========  ========  ========
 
 R08's lane figure of 502 hold buffers is from the tree stage's log. Detailed route left +3.6 ps at
 the top in R08, so the ECO stage had nothing to repair at either level.
+
+In R12 global route repaired hold to the margin at both levels, with 37 more hold buffers in the lane
+and 453 at the top. Detailed route then lost 1.2 ps in the lane and 4.4 ps at the top, less than the
+9.9 ps of R08, and the ECO stage again had nothing to repair at either level. The top's tree stage
+inserted 1,712 hold buffers against 3,818 in R08, and its cell area after the tree was 4,974.3 um2
+against 5,140.5 um2 (R12, R08).
 
 9. Settings by stage
 ====================
@@ -637,49 +672,62 @@ Every OpenROAD stage runs with 8 threads, set in flow/settings.tcl so that runs 
 one, and make ran the two levels' synthesis side by side. The run time of each stage is given in the
 following table. It is taken from each log's creation to the last write of the log or of the stage's
 database, and the detailed router's own elapsed and CPU times are given beside it. The R12 columns
-take the release run's times, measured the same way.
+take the time from the end of each stage's log to the end of the next one's, in the release run's
+serial make signoff, started at 16:22:10. The machine was shared with other runs during R12, so its
+times are longer than the flow alone needs.
 
-==================  =================================  =================================  ==========  ==========
-Stage               ctb_lane (R08)                     ctb_top (R08)                      ctb_lane    ctb_top
-                                                                                          (R12)       (R12)
-==================  =================================  =================================  ==========  ==========
-Synthesis           12 s                               22 s
-Synthesis timing    14 s                               16 s
-Floorplan           15 s                               21 s
-Placement           56 s                               3 min 55 s
-Clock tree          44 s                               2 min 57 s
-Global route        1 min 8 s                          3 min 45 s
-Detailed route      8 min 28 s                         49 min 26 s
-Router alone        7 min 34 s, CPU 51 min 6 s         45 min 28 s, CPU 5 h 24 min 47 s
-ECO                 24 s, nothing to repair            61 s, nothing to repair
-Final               about 30 s                         1 min 34 s
-Views               36 s, three corners                2 min 23 s, three corners
-                                                       (hand-off)
-GDS                 about 50 s                         about 35 s
-Sum to GDS          about 14 min                       about 64 min
-==================  =================================  =================================  ==========  ==========
+==================  =================================  =================================  =================================  =================================
+Stage               ctb_lane (R08)                     ctb_top (R08)                      ctb_lane (R12)                     ctb_top (R12)
+==================  =================================  =================================  =================================  =================================
+Synthesis           12 s                               22 s                               18 s                               about 39 s
+Synthesis timing    14 s                               16 s                               19 s                               1 min 20 s
+Floorplan           15 s                               21 s                               19 s                               28 s
+Placement           56 s                               3 min 55 s                         1 min 47 s                         5 min 12 s
+Clock tree          44 s                               2 min 57 s                         52 s                               2 min 52 s
+Global route        1 min 8 s                          3 min 45 s                         1 min 48 s                         2 min 42 s
+Detailed route      8 min 28 s                         49 min 26 s                        16 min 16 s                        41 min 4 s
+Router alone        7 min 34 s, CPU 51 min 6 s         45 min 28 s, CPU 5 h 24 min 47 s   15 min 12 s, CPU 1 h 34 min 49 s   37 min 49 s, CPU 4 h 33 min 52 s
+ECO                 24 s, nothing to repair            61 s, nothing to repair            31 s, nothing to repair            1 min 9 s, nothing to repair
+Final               about 30 s                         1 min 34 s                         32 s                               2 min 0 s
+Views               36 s, three corners                2 min 23 s, three corners          1 min 25 s, three corners          Written after the serial run,
+                                                       (hand-off)                                                            not timed
+GDS                 about 50 s                         about 35 s                         5 s                                48 s
+Sum to GDS          about 14 min                       about 64 min                       about 24 min                       about 58 min without views
+==================  =================================  =================================  =================================  =================================
 
 In R08 detailed routing took 59% of the lane's time and 77% of the top's, and the router kept about 7
 of its 8 threads busy (6.8 in the lane and 7.1 at the top). The top waits for the lane's views, so a
 build from a clean checkout took about 77 min of stage time. The sign-off runs of R08 took about
-8.5 min for the lane (-j 8) and about 17 min for the top (-j 12).
+8.5 min for the lane (-j 8) and about 17 min for the top (-j 12). In R12, on the shared machine, the
+lane's sign-off checks ended after 551 s and the top's after 1,608 s, both with SIGNOFF PASS.
+
+In R12 the router kept 6.2 of its 8 threads busy in the lane and 7.2 at the top, and detailed routing
+took 67% of the lane's time and 71% of the top's stage time. The GDS of both levels was written
+81 min after the start (R12).
 
 11. Open points
 ===============
 
-The following points of the baseline are open before R12.
+R12 settled three points that were open before it. The route stage's setup slack lay 2.3 ps (lane)
+and 1.7 ps (top) above sign-off's, inside the 10 ps detailed route margin (section 7.1). Global route
+ended at +10.0 ps of hold at both levels (section 8). The flat register skew at SS was 56.2 ps against
+the 62.5 ps limit, on a tree built with the balancing of section 5.2 and BUFx24 (section 5.3). The
+following points stay open after R12.
 
 - The layer RC share (90% of long nets within 15%) is missed at both levels after three attempts, and
-  cannot be met by an estimate before detailed routing (section 4.5). The totals are met.
-- The difference between the route stage and sign-off (17.8 ps at the top in R08, 11.0 ps in the lane
-  in R09) exceeds the detailed route margin of 10 ps (section 7.1). R12 is the first run that reads
-  the SDC after the extraction in the route stage (section 6).
-- Hold at global route ended at +1.9 ps in R10, below the 10 ps margin, where the repair stopped on
-  scan paths. If detailed route loses as much hold as in R07 and R08 (9.9 ps to 10.8 ps), the ECO
-  stage repairs hold for the first time, and its second routing attempt after DRT-1231 has not yet
-  run on a real stop.
-- The flat register skew of R08 (83.8 ps at SS against 62.5 ps) has not yet been measured on a tree
-  built with the balancing of section 5.2 and BUFx24. R10's variants were not routed.
-- The window of the lane SRAMs follows from their feed and was not designed (section 5.3).
+  cannot be met by an estimate before detailed routing (section 4.5). In R12 the shares were 55.8% to
+  77.0% and the worst total +2.4%, so the totals are met and the layer RC check fails (R12).
+- The ECO stage has not yet repaired hold on a real build. Detailed route lost 4.4 ps of hold at the
+  top in R12 and left +5.6 ps, so the ECO had nothing to repair, and its second routing attempt after
+  DRT-1231 has still not run on a real stop.
+- The top's tree stage ends below the 10 ps hold margin (+6.6 ps in R12, +7.8 ps in R10), and global
+  route repairs the rest with 453 more hold buffers at the top (R12).
+- The flat register skew of R12 keeps 6.3 ps under its limit at SS. The lanes' registers came 6.0 ps
+  after the top's on the mean, where the tree stage ended at -1.5 ps (section 5.2).
+- The lane lost 14.8 ps of setup from global route into detailed route, 0.2 ps inside the 15 ps
+  allowance that no repair backs (section 7.1, R12).
+- The window of the lane SRAMs follows from their feed and was not designed (section 5.3). R12 put
+  them +54.7 ps to +59.8 ps after the lane's registers at SS, inside the window.
 - The top's clock wires use the lane's extracted 0.142 fF/um, where the top's own extraction gives
-  0.151 fF/um (section 4.2).
+  0.151 fF/um (section 4.2). The tree stage's estimate of the top's registers lay 6.0% above
+  extraction in R12, against 4.0% in the lane.

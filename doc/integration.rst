@@ -13,11 +13,12 @@ description (Perovskite-CTB interface), and its function, floorplan and clocking
 specification (Perovskite-CTB camera transmit bridge). These notes give what the chip needs around
 the block.
 
-Every figure carries the run that gave it. The figures below come from run R08 (Perovskite-CTB
-runs), which built both levels with make from the RTL frozen at commit a900867 and the flow of
-commit 180f59a, streamed the GDS with the flow of commit 6049559, and gave SIGNOFF PASS at both
-levels. The release run will replace them table by table. Figures that rest on the SRAMs' typical
-views or on the lanes' abstract are estimates, and are marked so.
+Every figure carries the run that gave it (Perovskite-CTB runs). Run R08 built both levels with make
+from the RTL frozen at commit a900867 and the flow of commit 180f59a, streamed the GDS with the flow
+of commit 6049559, and gave SIGNOFF PASS at both levels. The release run R12 built both levels with
+make signoff from commit bc8fec6 in a clean clone, and its figures replace R08's wherever R12
+measured them. Figures that rest on the SRAMs' typical views or on the lanes' abstract are estimates,
+and are marked so.
 
 1. Block
 ========
@@ -32,17 +33,18 @@ Core                        250.83 by 227.88 um, 2.16 um inside the die on every
 Lane blocks                 4, each 42.024 by 174.15 um, lanes 1 and 3 mirrored         R08
 SRAM macros                 4 line buffers and 4 context tables inside the lanes, 2     R08
                             frame queues at the top
-Placed cells                32,754 at the top, 7,738 in each lane                       R08
-Utilization                 52.2% flat (cells of both levels and the SRAMs over the     R08
-                            top's core), 67.0% inside the lane box
+Placed cells                30,716 at the top, 7,598 in each lane (final stage          R12
+                            reports)
+Utilization                 51.9% flat (cells of both levels and the SRAMs over the     R12
+                            top's core), 66.9% inside the lane box
 Supply                      VDD and VSS, pins on M8, no power domains                   R08
 Metal used                  M1 to M8. Signals on M2 to M7, supply on M1, M2 and M5 to   R08
                             M8
-Signal pins                 315 (84 west, 156 south, 75 east, none north)               R08
-Setup slack, SS             +65.5 ps in sign-off, lanes by their views (estimate),      R08
-                            +78.3 ps flat
-Hold slack, FF              +4.4 ps in sign-off and flat                                R08
-Sign-off                    SIGNOFF PASS at ctb_lane (27 checks) and ctb_top (29)       R08
+Signal pins                 315 (84 west, 156 south, 75 east, none north)               R12
+Setup slack, SS             +84.5 ps in sign-off, lanes by their views (estimate),      R12
+                            +81.0 ps flat
+Hold slack, FF              +5.6 ps in sign-off and flat                                R12
+Sign-off                    SIGNOFF PASS at ctb_lane (27 checks) and ctb_top (29)       R12
 ==========================  ==========================================================  =====
 
 2. Clocks, modes and insertion delay
@@ -82,58 +84,74 @@ synchroniser, is bounded by set_max_delay 1.25 ns with -ignore_clock_latency and
 2.2 Insertion delay
 -------------------
 
-The insertion delay of clk_core, from the clock pin to its sinks, is given in the following table
-(ps, R08). It was measured on the top's final database with its extracted parasitics, one corner a
-session in OpenROAD, for the rising edge, without on-chip variation and with a sharp edge at the
-pin, which is how the hand-off Liberty views are written. Each lane's registers are timed on the
-lane's own final database and extraction, and added to the arrival at that lane's clock pin in the
-top, as the lane's views model them.
+The insertion delay of clk_core, from the input of the SDC's port driver (BUFx2_ASAP7_75t_R) in front
+of the clock pin to its sinks, is given in the following table (ps, R12). The project's clock check
+measured it at SS and FF on the flat design of both final netlists with each level's extraction,
+one corner a session in OpenSTA, with the func SDC, midway between the early and late arrival of the
+rising edge. The TT column comes from one further session of the same flat timing script at TT on the
+same netlists and extraction, outside make checks. Every lane register is timed inside its lane
+instance, so the lanes' figures do not rest on their abstract. The SRAM clock pins load the tree
+through their typical views, and their rows are estimates.
 
 =======================================  ================  ================  ================
 Sinks                                    SS                TT                FF
 =======================================  ================  ================  ================
-Top registers (7,318), min to max        401.4 to 487.6    289.6 to 358.5    223.5 to 283.0
-Top registers, mean                      432.8             311.4             241.2
-Lane registers (4 x 1,123), min to max   366.7 to 424.8    263.0 to 306.2    204.1 to 237.5
-Lane registers, mean                     387.9             279.1             217.0
-All registers of both levels, mean       415.7             299.1             232.0
-Frame queue clock pins                   319.1 to 381.1    231.4 to 276.4    180.8 to 216.4
-Lane SRAM clock pins                     436.4 to 452.6    308.9 to 328.8    236.3 to 257.0
-Liberty view, min and max clock tree     319.1, 487.6      231.4, 358.5      180.8, 283.0
-path
+Top registers (7,318), min to max        410.4 to 456.4    291.8 to 329.5    222.1 to 256.2
+Top registers, mean                      428.6             305.9             235.4
+Lane registers (4 x 1,123), min to max   421.6 to 466.6    298.6 to 331.4    228.8 to 253.8
+Lane registers, mean                     434.6             308.8             237.3
+All registers of both levels, mean       430.9             307.0             236.1
+All registers of both levels, spread     56.2              39.6              34.1
+Frame queue clock pins (estimate)        323.0, 373.8      231.1, 268.8      179.0, 209.1
+Lane SRAM clock pins (estimate)          486.2 to 496.2    341.6 to 355.8    259.4 to 275.0
 =======================================  ================  ================  ================
 
-The view's minimum is the earlier frame queue's clock pin and its maximum the latest top register.
-The lanes' registers and SRAM clock pins lie inside that range at every corner. On the mean, the
-lanes' registers are clocked 44.9, 32.3 and 24.2 ps before the top's at SS, TT and FF, and the
-registers of both levels spread over 120.9 ps at SS. Sign-off times the top with the lanes' views and
-the flat timing script reads both levels whole, and both pass (section 11).
+The clock check measures the balance between the levels directly. On the mean, the lanes' registers
+are clocked 6.0, 2.9 and 1.9 ps after the top's at SS, TT and FF, and the registers of both levels spread
+over 56.2 ps at SS, within the 62.5 ps limit of the clock check (R12). Sign-off times the top with the
+lanes' views and the flat timing script reads both levels whole, and both pass (section 11).
 
-The insertion delay of hclk is given in the following table (ps, R08). hclk clocks 90 registers: the
-AHB bridge's 88 and the two flops of its reset synchroniser.
+The mean arrival at the top's registers with a sharp edge at the clock pin, as the hand-off Liberty
+views are written, is given by the hand-off clock files (ctb_top_CORNER.clock.tcl, written by the
+views stage on the top's final database and extraction of each corner). With the SDC's port driver it
+is the reference of the port budgets (section 5), as the headers of the hand-off SDC files give it.
+Both are given in the following table (ps, R12).
+
+==========  ==========================  ==========  ==========  ==========
+Clock       Clock pin                   SS          TT          FF
+==========  ==========================  ==========  ==========  ==========
+clk_core    Sharp edge at the pin       413.1       295.8       228.3
+clk_core    Behind the port driver      428.6       305.9       235.4
+hclk        Sharp edge at the pin       84.3        59.0        44.5
+hclk        Behind the port driver      96.2        67.2        50.6
+==========  ==========================  ==========  ==========  ==========
+
+The insertion delay of hclk behind the port driver is given in the following table (ps, R12), from
+the same sessions. hclk clocks 90 registers: the AHB bridge's 88 and the two flops of its reset
+synchroniser.
 
 =======================================  ================  ================  ================
 Sinks                                    SS                TT                FF
 =======================================  ================  ================  ================
-hclk registers, min to max               70.7 to 79.0      50.6 to 57.1      38.8 to 44.6
-hclk registers, mean                     74.4              53.4              41.4
-Liberty view, min and max clock tree     70.7, 79.0        50.6, 57.1        38.8, 44.6
-path
+hclk registers, min to max               94.1 to 98.2      65.3 to 68.9      48.7 to 52.2
+hclk registers, mean                     96.2              67.2              50.6
 =======================================  ================  ================  ================
 
-With the SDC's port driver (BUFx2_ASAP7_75t_R) in front of each clock pin, as the block's own sign-off
-times it, every arrival is later. The mean arrival at the top's registers with that driver is the
-reference of the port budgets (section 5), and is given in the following table (ps, R08).
+The top's Liberty views give the clock tree paths of the rising edge in the following table (ps, R12).
+They are written with the lanes by their Liberty views and the frame queues by their typical view,
+and are estimates. In R12's views the max_clock_tree_path of clk_core is smaller than its
+min_clock_tree_path at every corner, and neither matches the register arrivals above. The cause was
+not analysed in R12, and a chip tool that balances to these paths would read the wrong insertion
+delay.
 
-==========  ==========  ==========  ==========
-Clock       SS          TT          FF
-==========  ==========  ==========  ==========
-clk_core    463.9       330.3       253.8
-hclk        95.6        66.7        50.1
-==========  ==========  ==========  ==========
-
-These figures replace the clock arrivals of run R08's record, whose session left the extraction
-unannotated and read the lanes' clock pins at 105.3 ps at SS, against 149.4 to 156.1 ps here.
+==========  ==========================  ==========  ==========  ==========
+Clock       Timing type                 SS          TT          FF
+==========  ==========================  ==========  ==========  ==========
+clk_core    min_clock_tree_path         289.2       210.2       164.7
+clk_core    max_clock_tree_path         152.5       110.7       87.2
+hclk        min_clock_tree_path         70.8        50.6        38.9
+hclk        max_clock_tree_path         79.9        57.7        45.0
+==========  ==========================  ==========  ==========  ==========
 
 3. Resets
 =========
@@ -172,7 +190,8 @@ the first cycle after each reset ends. Both passed on the RTL and on the final n
 ==========
 
 The signal pins stand on the die's edges by interface, so that data flows from west to east. They are
-listed by edge and layer in the following table (R08). Positions are pin centres in um along the
+listed by edge and layer in the following table (R08). R12 placed them the same way: each of the
+317 pins of R12's hand-off LEF has the first shape of R08's. Positions are pin centres in um along the
 edge, from the die's lower-left corner: y on the west and east edges, x on the south edge. A pin on
 M4 is 0.084 um deep and 0.024 um wide, a pin on M5 0.024 um wide and 0.084 um deep, and neighbouring
 pins stand at least 0.096 um apart (two tracks).
@@ -226,7 +245,8 @@ layers, not a cover of the whole area.
 The budget of a port is the delay outside the block, counted from the clock edge as it arrives, on
 the mean, at the top's own registers (section 2.2). Lanes, SRAMs and clock gates are left out of
 that mean. The budgets by interface and mode are given in the following table, as maximum and
-minimum in ps.
+minimum in ps. They are read back from R12's hand-off SDC files, whose port delays are each budget
+moved by the reference register's arrival given in the file's header, and are those of R08.
 
 ===================  ===========================================  ========  ==========  ==========  ==========
 Interface            Ports                                        Clock     func input  func        shift,
@@ -250,14 +270,14 @@ Resets               rst_core_n, hresetn                          \-        max 
 
 The budgets assume a BUFx2_ASAP7_75t_R driving each input and a 10 fF load on each output. Every
 output depends only on registers of its clock's domain, never on an input in the same cycle, and
-flat timing finds no path from an input port to an output port (R08). In the shift mode the sensor,
+flat timing finds no path from an input port to an output port (R12). In the shift mode the sensor,
 gPTP, MAC and scan chain 0 to 14 ports count on clk_core, and the AHB-Lite and scan chain 15 ports on
 hclk.
 
 Counted from the clock pin, a budget moves by the mean register arrival of section 2.2. At SS, for
 example, a sensor input must arrive at its pin within 550 ps after the top's registers see the
-clk_core edge, and hold until they see it. They see it 432.8 ps after a sharp edge at the clk_core
-pin, or 463.9 ps after the edge at the input of the SDC's port driver (R08). The hand-off Liberty views time
+clk_core edge, and hold until they see it. They see it 413.1 ps after a sharp edge at the clk_core
+pin, or 428.6 ps after the edge at the input of the SDC's port driver (R12). The hand-off Liberty views time
 every port from the clock pin with the block's insertion delay inside their arcs, so the chip
 balances its tree to the block's clock pins as for any hard macro. mac_* can carry 64 bits in every
 clk_core cycle, 51.2 Gb/s, about twice the 25GBASE-T1 line rate, and the MAC paces the block with
@@ -265,8 +285,8 @@ mac_tready.
 
 The delivered SDC picks the reference register when it is read, through the sign-off command's SDC
 procedures (/opt/signoff/sdc.tcl). The register differs by corner and session (three registers in
-R08's sign-off sessions), and the chip's tools do not have that file. The stand-alone SDC of section
-9 is meant for the chip.
+R08's sign-off sessions, and a different clk_core register in each of R12's six hand-off SDC files),
+and the chip's tools do not have that file. The stand-alone SDC of section 9 is meant for the chip.
 
 6. Scan
 =======
@@ -302,7 +322,9 @@ The chains hold 11,900 flops in all. Shift runs with scan_en and test_mode at 1 
 100 MHz. Every clock gate has its test enable tied to scan_en, so all gates are open during shift.
 No chain ends on the first stage of a synchroniser. A shift simulation of the final netlists passed
 a pattern through all 16 chains with no mismatch, and shift timing has +498.5 ps of setup at SS and
-+4.4 ps of hold at FF (R08). The SRAMs are not in the chains, the block has no memory test, and the
++4.4 ps of hold at FF (R08). R12's scan shift check found the same chain lengths and inversions and
+no mismatch, and R12's sign-off gave shift timing +1,029.0 ps of setup at SS and +5.6 ps of hold at
+FF. The SRAMs are not in the chains, the block has no memory test, and the
 project generates no test patterns.
 
 7. Power and IR drop
@@ -311,31 +333,30 @@ project generates no test patterns.
 7.1 Power
 ---------
 
-The power of the block on VDD at TT (0.70 V, 25 C) is given in the following table (mW, R08). It
-comes from the top testbench's run +test=workload, in which both sensors send back-to-back
-full-width lines with the MAC ready, 1.984 pixels per cycle per sensor, for 24,500 clk_core cycles
-(30,625 ns) at 800 MHz. The activity comes from a simulation without cell delays, so glitch power is left out. Each
-lane counts with the power of lane 0 in the same run.
+The power of the block on VDD at TT (0.70 V, 25 C) is given in the following table (mW, R12, the
+top's sign-off run). It comes from the top testbench's run +test=workload, in which both sensors send
+back-to-back full-width lines with the MAC ready, 1.984 pixels per cycle per sensor, for 24,500
+clk_core cycles (30,625 ns) at 800 MHz. The activity comes from a simulation without cell delays, so
+glitch power is left out. Each lane counts with the 11.15 mW of the lane's own sign-off run.
 
-=====================================  =========  ==========  ==========
-Part                                   Instances  Each        Total
-=====================================  =========  ==========  ==========
-ctb_top standard cells                 1          7.82        7.82
-Frame queue, typical Liberty power     2          2.29        4.57
-Frame queue, the requirement's figure  2          2.50        5.00
-ctb_lane standard cells                4          1.74        6.94
-Line buffer, typical Liberty power     4          2.29        9.17
-Line buffer, the requirement's figure  4          1.20        4.80
-Context table, typical Liberty power   4          4.43        17.74
-Context table, the requirement's       4          1.50        6.00
-figure
-Block, on VDD                                                 62.04
-=====================================  =========  ==========  ==========
+=======================================  =========  ==========  ==========
+Part                                     Instances  Each        Total
+=======================================  =========  ==========  ==========
+ctb_top standard cells                   1          7.69        7.69
+Frame queue, typical Liberty power       2          2.29        4.57
+Frame queue, the requirement's figure    2          2.50        5.00
+ctb_lane standard cells                  4          1.72        6.88
+ctb_lane SRAMs, typical Liberty power    4          9.43        37.71
+and the requirement's figures
+Block, on VDD                                                   61.86
+=======================================  =========  ==========  ==========
 
-The block draws 88.6 mA from VDD at 0.70 V, returned on VSS. Sign-off counts each SRAM with its
-typical Liberty power and the requirement's figure added, so the SRAMs' 47.3 mW, and the total, are
-estimates. Of the top's own 12.39 mW (its cells and the frame queues' Liberty power), 3.67 mW is in
-the clock network and 0.28 mW is leakage.
+The frame queues' split follows from the requirement's 2.50 mW each, and the lane's from its
+sign-off run, whose SRAMs total 9.43 mW as in R08 (line buffer 2.29 and 1.20 mW, context table 4.43
+and 1.50 mW). The block draws 88.4 mA from VDD at 0.70 V, returned on VSS. Sign-off counts each SRAM
+with its typical Liberty power and the requirement's figure added, so the SRAMs' 47.3 mW, and the
+total, are estimates. Of the top's own 12.27 mW (its cells and the frame queues' Liberty power),
+3.57 mW is in the clock network and 0.27 mW is leakage (R12). R08 gave 62.04 mW for the block.
 
 7.2 IR drop
 -----------
@@ -344,19 +365,20 @@ The requirement allows 2% of static IR drop per rail. The block spends all of it
 lane, from the lane's M6 pins to its rails, and 1.4% at the top, from the M8 pins to the rails and to
 the lanes' M6 pins (specification, section 9.6). No share is kept for the chip's grid, whose drop
 down to the M8 pins comes on top of the block's. The measured drops are given in the following table
-(R08), static, at TT with the power of section 7.1 and ideal supplies at the pins.
+(R12, the sign-off runs of both levels), static, at TT with the power of section 7.1 and ideal
+supplies at the pins.
 
 ===============  ========  ===============  ===============  ===============
 Level            Budget    VDD              VSS              Unused, worse
                                                              rail
 ===============  ========  ===============  ===============  ===============
 ctb_lane         0.6%      0.468%, 3.28 mV  0.468%, 3.28 mV  0.13%
-ctb_top          1.4%      0.371%, 2.60 mV  0.425%, 2.98 mV  0.98%
-Sum per rail     2.0%      0.839%           0.893%           1.11%
+ctb_top          1.4%      0.370%, 2.59 mV  0.426%, 2.98 mV  0.97%
+Sum per rail     2.0%      0.838%           0.894%           1.11%
 ===============  ========  ===============  ===============  ===============
 
 The drops rest on the SRAMs' estimated power, and are estimates too. At these figures 1.11% of each
-rail's 2% is unused (R08).
+rail's 2% is unused (R12). R08 gave the same drops within 0.01 mV.
 
 8. Timing exceptions
 ====================
@@ -366,7 +388,8 @@ analysis, which sets the mode. The others bound the paths between clk_core and h
 paths from the two reset ports, to 1.25 ns with -ignore_clock_latency, and remove their hold checks.
 Each names its endpoints, so the chip needs no exception of its own inside the block. The counts
 below are summed over the exceptions, as the sign-off run reports them, and were counted by
-scripts/exception_report.tcl (make checks) on the release run's top database at SS.
+scripts/exception_report.tcl (make checks) on R12's final top database at SS. R12 gave the counts
+of the table below.
 
 The exceptions are listed in the following table.
 
@@ -422,7 +445,8 @@ corner is needed because the budgets count from a clock arrival that differs by 
 scripts/handoff_sdc_check.tcl reads each file into OpenSTA with the cell Liberty of its corner, the
 SRAM and lane views, the top netlist and the top SPEF, and nothing else. It compares the worst setup
 and hold slack of each path group and port with the project's SDC (tolerance 0.01 ps), and the worst
-path with the final stage's own timing report. make views-handoff runs it.
+path with the final stage's own timing report. make views-handoff runs it. On R12's files it found
+the largest difference to be 0.001 ps over 3,852 figures.
 
 10. Macros and models
 =====================
@@ -459,44 +483,47 @@ pins only. The IR drop of each level is taken alone, with ideal supplies at that
 11. Analyses run on the views
 =============================
 
-The analyses run on R08's databases and views are given in the following table.
+The analyses run on R08's and R12's databases and views are given in the following table. Each
+result names its run.
 
-==========================  ===================================================  =========================
-Analysis                    Views and conditions                                 Result (R08)
-==========================  ===================================================  =========================
-Sign-off, ctb_lane          Routed lane, its SDC, SRAMs by their typical view    SIGNOFF PASS, 27 checks
-Sign-off, ctb_top           Routed top, lanes by LEF, Liberty and GDS, frame     SIGNOFF PASS, 29 checks
+==========================  ===================================================  ================================
+Analysis                    Views and conditions                                 Result
+==========================  ===================================================  ================================
+Sign-off, ctb_lane          Routed lane, its SDC, SRAMs by their typical view    SIGNOFF PASS, 27 checks (R12)
+Sign-off, ctb_top           Routed top, lanes by LEF, Liberty and GDS, frame     SIGNOFF PASS, 29 checks (R12)
                             queues by their typical view
-Timing, sign-off            func and shift at SS, TT and FF, fresh extraction    Setup +65.5 ps (func, SS),
-                            of the top, lanes by their views                     hold +4.4 ps (FF),
-                                                                                 estimates
-Flat timing                 Both final netlists and extractions in OpenSTA,      Setup +78.3 ps (SS), hold
-                            every lane by its instance, func and shift at SS     +4.4 ps (FF), no input to
-                            and FF                                               output path
-Clock insertion delay       Final databases and extractions, SS, TT and FF       Section 2.2
-                            (section 2.2)
-Power, static IR drop       TT, workload activity without cell delays, ideal     Section 7
+Timing, sign-off            func and shift at SS, TT and FF, fresh extraction    Setup +84.5 ps (func, SS), hold
+                            of the top, lanes by their views                     +5.6 ps (FF), estimates (R12)
+Flat timing                 Both final netlists and extractions in OpenSTA,      Setup +81.0 ps (SS), hold +5.6
+                            every lane by its instance, func and shift at SS     ps (FF), no input to output path
+                            and FF                                               (R12)
+Clock insertion delay       Final netlists and extractions, flat, SS and FF in   Section 2.2, skew 56.2 ps at SS
+                            the clock check, TT in one further session (section  within 62.5 ps (R12)
+                            2.2)
+Hand-off SDC                Each of the six files against the project's SDC      Largest difference 0.001 ps over
+                            (section 9)                                          3,852 figures (R12)
+Power, static IR drop       TT, workload activity without cell delays, ideal     Section 7 (R12)
                             supplies at the pins
-DRC                         Kit deck on the GDS, SRAMs as their LEF pins, 125    Pass
-                            of the top's 624 windows and 36 of the lane's 90,
-                            markers in the rules that stock blocks break not
-                            judged
-LVS                         Metal and vias traced to the cells' pins (the kit    Pass
+DRC                         Kit deck on the GDS, SRAMs as their LEF pins, 125    Pass at both levels (R12)
+                            of the top's 624 windows and 36 of the lane's 90
+                            (R08 and R12), markers in the rules that stock
+                            blocks break not judged
+LVS                         Metal and vias traced to the cells' pins (the kit    Pass at both levels (R12)
                             has no LVS deck), lanes traced to their pins at the
                             top
-Gate-level simulation       12 testbench runs on the synthesized and the final   Pass
-                            netlists, without delays, from three random starts
+Gate-level simulation       12 testbench runs on the synthesized and the final   Pass at both levels, 24 items
+                            netlists, without delays, from three random starts   each (R12)
                             and from all ones
-Scan shift                  Final netlists, all 16 chains                        0 mismatches
-Reset, four-state           RTL elaborated by Yosys in Icarus, both resets       0 unknown control outputs
-Hand-off LEF and Liberty    Read in OpenROAD, pins against the netlist           315 signal pins and VDD,
-                                                                                 VSS in each, as the
-                                                                                 netlist
-==========================  ===================================================  =========================
+Scan shift                  Final netlists, all 16 chains                        0 mismatches (R12)
+Reset, four-state           RTL elaborated by Yosys in Icarus, both resets       0 unknown control outputs (R12)
+Hand-off LEF and Liberty    Read in OpenROAD, pins against the netlist           315 signal pins and VDD, VSS in
+                                                                                 each, as the netlist (R08)
+==========================  ===================================================  ================================
 
 The following were not run. No timing analysis has read the hand-off Liberty views of ctb_top, so the
-views have not been compared with flat timing. Flat timing was not run at TT, and the reset
-four-state simulation not on the netlists. There was no simulation with annotated delays, no crosstalk
+views have not been compared with flat timing. Flat timing slack was not taken at TT, where the
+session of section 2.2 read clock arrivals only, and the reset four-state simulation did not run on
+the netlists. There was no simulation with annotated delays, no crosstalk
 or noise analysis and no dynamic IR drop. Electromigration and antennas were not checked, since the
 kit has no current limits and no antenna rules. The DRC deck did not run on every window, no device
 was extracted for LVS, and no power figure was taken at SS or FF.
@@ -504,40 +531,56 @@ was extracted for LVS, and no power figure was taken at SS or FF.
 12. Hand-off files
 ==================
 
-make views-handoff writes the files in the following table into the build folder. Each is a copy of
-a final view of R08, or is written from R08's final database of the top, and none is committed. The
-databases come from the flow of commit 180f59a. The GDS was streamed with the flow of commit 6049559,
-in a make run that also ran the lane's final stage again and rewrote the lane's views, netlist and
-extraction. The commit of the step that wrote the top's Liberty views and LEF is not in the run
-record.
+make views-handoff writes the files in the following table into the build folder. In R12 they were
+written from R12's final databases, extraction and views, built by make signoff from commit bc8fec6,
+and none is committed. The SHA-256 of each file, first 12 digits, is that of R12's build folder.
 
 ==================================  ==============================================  =====  ==============
 File                                Content                                         Run    SHA-256, first
                                                                                            12 digits
 ==================================  ==============================================  =====  ==============
-ctb_top.gds                         Layout of ctb_top with the four lanes merged,   R08    45f57f14191f
+ctb_top.gds                         Layout of ctb_top with the four lanes merged,   R12    c1d079abc416
                                     SRAMs as empty cells
-ctb_top.lef                         Abstract of ctb_top: outline, pins,             R08    2fbd226ac3f5
+ctb_top.lef                         Abstract of ctb_top: outline, pins,             R12    a7781107d5f8
                                     obstructions
-ctb_top_SS.lib                      Timing view at SS, written without port         R08    271bca470e42
+ctb_top_SS.lib                      Timing view at SS, written without port         R12    c1753555314b
                                     drivers, one corner a session
-ctb_top_TT.lib                      Timing view at TT, as above                     R08    f7c69130f892
-ctb_top_FF.lib                      Timing view at FF, as above                     R08    2f50dab4ec9c
-ctb_top.v                           Final netlist of ctb_top, with scan, lanes and  R08    c0c42ee5d478
+ctb_top_TT.lib                      Timing view at TT, as above                     R12    065a72fd42fb
+ctb_top_FF.lib                      Timing view at FF, as above                     R12    ea651e9dc6d1
+ctb_top_SS.clock.tcl                Mean register clock arrival at SS, sharp edge   R12    fc940dd400d9
+                                    at the clock pins (section 2.2)
+ctb_top_TT.clock.tcl                The same, TT                                    R12    ace68d1ce3c7
+ctb_top_FF.clock.tcl                The same, FF                                    R12    0f41c98a3b33
+ctb_top.v                           Final netlist of ctb_top, with scan, lanes and  R12    40fac5bcd762
                                     SRAMs as instances
-ctb_lane.v                          Final netlist of ctb_lane, with scan            R08    279d906876fe
-ctb_top.SS.spef                     Extraction of the routed top, SS                R08    19b81f676481
-ctb_top.TT.spef                     The same, TT                                    R08    c7623319c2c8
-ctb_top.FF.spef                     The same, FF                                    R08    b78db67a661d
-ctb_lane.SS.spef                    Extraction of the routed lane, SS               R08    6c8afef3fc75
-ctb_lane.TT.spef                    The same, TT                                    R08    fbc063547879
-ctb_lane.FF.spef                    The same, FF                                    R08    fbc063547879
-ctb_top.func.sdc                    Constraints of the func mode, as signed off     R08    95602066fad9
-ctb_top.shift.sdc                   Constraints of the shift mode, as signed off    R08    a463640abf52
+ctb_lane.v                          Final netlist of ctb_lane, with scan            R12    6fb3c95faa93
+ctb_top.SS.spef                     Extraction of the routed top, SS                R12    c99248483f91
+ctb_top.TT.spef                     The same, TT                                    R12    6e58f668e0ec
+ctb_top.FF.spef                     The same, FF                                    R12    990ddcca1569
+ctb_lane.SS.spef                    Extraction of the routed lane, SS               R12    919354209ad9
+ctb_lane.TT.spef                    The same, TT                                    R12    871473eb059d
+ctb_lane.FF.spef                    The same, FF                                    R12    871473eb059d
+ctb_top.func.SS.sdc                 Stand-alone constraints, func mode, SS          R12    6d3cef9d6290
+                                    (section 9)
+ctb_top.func.TT.sdc                 The same, TT                                    R12    affa7ebe7faf
+ctb_top.func.FF.sdc                 The same, FF                                    R12    e2285e061990
+ctb_top.shift.SS.sdc                Stand-alone constraints, shift mode, SS         R12    c097f36e4814
+ctb_top.shift.TT.sdc                The same, TT                                    R12    1d2fa9fae77f
+ctb_top.shift.FF.sdc                The same, FF                                    R12    9afbf524002d
+views_SS.log                        Log of the views session at SS                  R12    fac66d0c7b13
+views_TT.log                        The same, TT                                    R12    31aea9afad87
+views_FF.log                        The same, FF                                    R12    ec6854f52a23
+sdc_func.SS.log                     Log of writing and checking                     R12    e2c8bace79c7
+                                    ctb_top.func.SS.sdc
+sdc_func.TT.log                     The same, ctb_top.func.TT.sdc                   R12    fef6140349ec
+sdc_func.FF.log                     The same, ctb_top.func.FF.sdc                   R12    8416f8c980cc
+sdc_shift.SS.log                    The same, ctb_top.shift.SS.sdc                  R12    88dec59c051d
+sdc_shift.TT.log                    The same, ctb_top.shift.TT.sdc                  R12    8850531ea2a2
+sdc_shift.FF.log                    The same, ctb_top.shift.FF.sdc                  R12    105dadb16f8b
 ==================================  ==============================================  =====  ==============
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same
-extraction. For flat timing, the chip reads both netlists and links ctb_top, and reads the lane's
+extraction. In R12 they differ only in the time of their DATE line, so their SHA-256 sums differ. For flat timing, the chip reads both netlists and links ctb_top, and reads the lane's
 SPEF at each lane instance (u_lane0 to u_lane3). The hand-off holds no LEF, Liberty or GDS of
 ctb_lane of its own, since the lanes are part of ctb_top's views. The Liberty views list VDD and VSS
 as plain input pins without capacitance.

@@ -12,7 +12,7 @@ worst hold slack at FF, global-route overflow, DRC markers and standard-cell are
 lane blocks aside). A dash marks a figure the run did not produce. Run R09 ran with an uncommitted change
 to the layer values, which its record gives in full. Runs R10 and R11 ran on copies of R08's databases:
 R10's rows are the top's tree and global route on R08's placement (variant B of its record), and R11
-measured estimates only.
+measured estimates only. Run R12 is release 1.0.
 
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================
 Run    Commit    Level     Stage       WNS (ps)    TNS (ps)   Hold      Overflow  DRC    Area       Record
@@ -49,4 +49,11 @@ R09    076328a   ctb_top   route       +85.2       0          +7.5      0       
 R10    0dbd304   ctb_top   cts         +63.7       0          +7.8      \-        \-     4,995.3    r10_clock_correlation.rst
 R10    0dbd304   ctb_top   grt         +48.1       0          +1.9      0         \-     5,027.4    r10_clock_correlation.rst
 R11    0dbd304   both      grt         \-          \-         \-        \-        \-     \-         r11_layer_rc_usage.rst
+R12    bc8fec6   ctb_lane  route       +55.0       0          +8.8      0         0      1,095.8    r12_release.rst
+R12    bc8fec6   ctb_lane  sign-off    +52.7       0          +8.8      0         0      1,058.1    r12_release.rst
+R12    bc8fec6   ctb_top   placement   +120.5      0          -4.8      \-        \-     4,552.8    r12_release.rst
+R12    bc8fec6   ctb_top   cts         +52.6       0          +6.6      \-        \-     4,974.3    r12_release.rst
+R12    bc8fec6   ctb_top   grt         +46.7       0          +10.0     0         \-     5,007.3    r12_release.rst
+R12    bc8fec6   ctb_top   route       +86.2       0          +5.6      0         0      5,007.3    r12_release.rst
+R12    bc8fec6   ctb_top   sign-off    +84.5       0          +5.6      0         0      4,919.1    r12_release.rst
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================
