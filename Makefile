@@ -89,12 +89,12 @@ $(B)/%/floorplan.odb: $(B)/%/floorplan.stamp
 	@grep "^stage" $(B)/$*/floorplan.log
 
 $(B)/%/place.stamp: FORCE | $(B)/%/floorplan.odb
-	@$(STAMP) $@ $(B)/$*/floorplan.odb flow/place.tcl flow/scan.tcl $(wildcard flow/$*/*.tcl) \
+	@$(STAMP) $@ $(B)/$*/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(wildcard flow/$*/*.tcl) \
 	  $(OPEN) constraints/$*.func.sdc LEVEL=$*
 
 $(B)/%/place.odb: $(B)/%/place.stamp
 	$(call run,LEVEL=$* $(OPENROAD) flow/place.tcl,$(B)/$*/place.log)
-	@grep "^stage\|^vt_cap\|^scan_stitch" $(B)/$*/place.log
+	@grep "^stage\|^vt_cap\|^scan_stitch\|^spares" $(B)/$*/place.log
 	$(PYTHON) flow/picture.py $(B)/$*/reports/place.shapes $(B)/$*/place.png --width 300
 
 # Flat utilization of both placed levels
@@ -133,14 +133,14 @@ $(B)/%/grt.odb: $(B)/%/grt.stamp
 	  --heat $(B)/$*/reports/grt.congestion.csv
 
 $(B)/%/route.stamp: FORCE | $(B)/%/grt.odb
-	@$(STAMP) $@ $(B)/$*/grt.odb flow/drt.tcl $(OPEN) constraints/$*.func.sdc LEVEL=$*
+	@$(STAMP) $@ $(B)/$*/grt.odb flow/drt.tcl flow/route_repair.tcl $(OPEN) constraints/$*.func.sdc LEVEL=$*
 
 $(B)/%/route.odb: $(B)/%/route.stamp
 	$(call run,LEVEL=$* $(OPENROAD) flow/drt.tcl,$(B)/$*/route.log)
 	@grep "^stage\|^route:" $(B)/$*/route.log
 
 $(B)/%/eco.stamp: FORCE | $(B)/%/route.odb
-	@$(STAMP) $@ $(B)/$*/route.odb $(B)/$*/route.spef flow/eco.tcl $(OPEN) constraints/$*.func.sdc LEVEL=$*
+	@$(STAMP) $@ $(B)/$*/route.odb $(B)/$*/route.spef flow/eco.tcl flow/route_repair.tcl $(OPEN) constraints/$*.func.sdc LEVEL=$*
 
 $(B)/%/eco.odb: $(B)/%/eco.stamp
 	$(call run,LEVEL=$* $(OPENROAD) flow/eco.tcl,$(B)/$*/eco.log)
@@ -245,9 +245,13 @@ signoff:
 	$(MAKE) views-handoff pictures
 	failed=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) --out $(B)/signoff/$$level || failed=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) --record --out $(B)/signoff/$$level || failed=1; \
 	done; \
-	$(MAKE) checks CHECK_STAGE=final || failed=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) --release --out $(B)/signoff-release/$$level || failed=1; \
+	done; \
+	$(MAKE) -k checks CHECK_STAGE=final || failed=1; \
+	$(MAKE) check-base-digest || failed=1; \
 	exit $$failed
 
 # ===========================================================================

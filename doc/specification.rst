@@ -658,6 +658,62 @@ clock network as routed: clock nets and the cells that drive them are marked don
 unchanged cells are locked while new and resized ones are legalised. Only the nets on those cells
 are routed again.
 
+9.9 Spare cells
+---------------
+
+Both levels carry spare-cell groups from release 1.1 on, so that a change after tape-out costs metal
+masks only (CTB-SP-01). A group holds 16 cells and one tie cell; its cells are named
+spare_<group>_<kind>_<n> and its tie spare_<group>_tie.
+
+=====================  ======  ==========================================================
+Cell                   Number  Use in a metal-only change
+=====================  ======  ==========================================================
+INVx2                  2       inversion, a second stage of a buffer
+NAND2x1, NOR2x1        2 each  two-input logic, the base of any gate
+NAND3x1, NOR3x1        1 each  three-input decode
+AND4x1, OR4x1          1 each  four-input enable and compare terms
+AOI22x1, OAI22x1       1 each  2:1 mux and and-or terms
+XOR2x1                 1       compare, parity, counter bits
+BUFx4f                 1       a driver for a long ECO net
+SDFHx1                 2       a register bit, of the scan flop kind that the scan stage places
+=====================  ======  ==========================================================
+
+All are RVT. ASAP7 has no gate-array cells that a metal change can configure, so the spares are
+ordinary cells placed in advance. None is of the xp sizes: the platform bars them (its don't-use
+patterns), and an xp25 output reaches about 80 um at 320 ps slew, too short for an ECO net that
+joins a spare to its logic (design review, DR-22). The SDFH flop is on the platform's list only so
+that synthesis maps to DFFHQN; the scan stage places SDFH in its stead, and the spares use the same
+cell so that a spare register is scanned like every other once it is used.
+
+Rules (CTB-SP-02 to CTB-SP-05):
+
+- CTB-SP-02: the groups are inserted in the placement stage after scan stitching and tie repair and
+  before detailed placement, which legalises them (flow/spares.tcl). The scan stage never sees them
+  (DR-20).
+- CTB-SP-03: every input of a group is tied low by the group's tie cell, outputs are open, and the
+  flops' clock pins sit on the tie: they are on no chain and in no clock tree. Supply pins are joined
+  before dont_touch is set on the logic cells, since global_connect skips a dont_touch instance
+  (DR-21). The flops are not dont_touch, since a dont_touch flop stops the tree builder.
+- CTB-SP-04: about 2% of each level's cells. The lane has 7 groups (112 cells), the top 35 (560
+  cells). The groups are shared over 20 um bins of the core in proportion to the placed cells in
+  each bin, and each stands at the centre of its bin's cells; the top keeps at least 20 groups in
+  the east third of its core, where the frame builders, the register file and the frame arbiter
+  stand. The run record gives the inventory by unit region.
+- CTB-SP-05: the project's own checks that list flops or clock pins (the landing check's unclocked
+  endpoints, the clock arrivals of the clock skew and flat timing checks, the scan check and the
+  four-state reset check) leave out instances named spare_* and say so in their reports: a spare
+  flop's clock is tied low until a metal-only change uses it, so it has no arrival, no chain and no
+  reset. Each check still fails on a non-spare flop left unclocked (tests/checks).
+
+A metal-only change uses a spare in three steps: clear dont_touch on the spares it takes, lift the
+inputs it needs from the tie net, and connect them and the output to the changed logic; the new
+wires are routed with the clock nets held (design review, DR-24). Spare area counts in utilization
+and in the lane box; in power and IR drop the spares are leakage only, and timing and the
+equivalence checks see no path through them.
+
+A uniform grid of one small gate a site was set aside: it puts as many spares in the empty north of
+the top as in the east column, and fewer than 20 groups stood within reach of the counters (DR-22).
+
 10. Sizing
 ==========
 

@@ -28,7 +28,7 @@ repair_timing -hold -setup_margin $margin(cts) -hold_margin $cts(hold_margin_ps,
   -max_utilization $place(max_util,$level)
 vt_cap $tech(slvt_cap_pct)
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement
 global_connect
 

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 set ::clock_tree_built 1
 source flow/open.tcl
+source flow/route_repair.tcl
 open_design $out/grt.odb 0
 
 lassign $layers($level,signal) bottom_layer top_layer
@@ -12,7 +13,8 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $cts(clock_bottom_lay
 # Detailed route
 # ===========================================================================
 detailed_route -droute_end_iter $route(end_iteration) -output_drc $out/reports/route.drc.rpt -verbose 1
-set markers [drt::detailed_route_num_drvs]
+puts "route: [drt::detailed_route_num_drvs] DRC markers after the first route"
+set markers [repair_markers route $out/reports/route.drc.rpt]
 puts "route: $markers DRC markers"
 
 # Extraction drops the router's patches, so the database is written first

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 set ::clock_tree_built 1
 source flow/open.tcl
+source flow/route_repair.tcl
 open_design $out/route.odb 0
 
 lassign $layers($level,signal) bottom_layer top_layer
@@ -151,7 +152,8 @@ while {[catch eco_route message]} {
   puts "eco: DRT-1231 on $pin_name, wires of [$net getName] removed, routing again"
   destroy_wires [list $net]
 }
-set markers [drt::detailed_route_num_drvs]
+puts "eco: [drt::detailed_route_num_drvs] DRC markers after the route"
+set markers [repair_markers eco $out/reports/eco.drc.rpt]
 write_db $out/eco.odb
 
 # ===========================================================================

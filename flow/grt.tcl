@@ -59,7 +59,7 @@ vt_cap $tech(slvt_cap_pct)
 
 global_route -start_incremental
 detailed_placement
-optimize_mirroring
+mirror_cells
 set overflow [route_overflow -end_incremental -allow_congestion -verbose]
 puts "grt: overflow $overflow after repair"
 

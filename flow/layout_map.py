@@ -23,6 +23,7 @@ UNITS = {
     "ctb_top": [
         # name                 instance or net name                           colour           on map
         ("Clock tree",         r"(clkbuf|clkload|delaybuf)_",                 (110, 110, 110), False),
+        ("Spare cells",        r"spare_\d+_",                                 (0, 0, 0),       True),
         ("Unpacker 0",         r"g_stream\[0\]\.u_unpacker\.",                (31, 119, 180),  True),
         ("Unpacker 1",         r"g_stream\[1\]\.u_unpacker\.",                (23, 190, 207),  True),
         ("Frame builder 0",    r"g_stream\[0\]\.u_frame_builder\.",           (255, 127, 14),  True),
@@ -33,6 +34,7 @@ UNITS = {
     ],
     "ctb_lane": [
         ("Clock tree, gates",  r"(clkbuf|clkload|delaybuf)_|u_(input|pipe)_gate\.", (110, 110, 110), False),
+        ("Spare cells",        r"spare_\d+_",                                 (0, 0, 0),       True),
         ("Window",             r"u_window\.",                                 (31, 119, 180),  True),
         ("Predictor",          r"u_predictor\.",                              (23, 190, 207),  True),
         ("Context",            r"u_context\.",                                (214, 39, 40),   True),

@@ -184,6 +184,63 @@ proc vt_cap {cap_pct} {
 }
 
 # ===========================================================================
+# Mirroring
+# ===========================================================================
+# Each placed standard cell, in name order, is mirrored about its vertical axis where that shortens
+# the half-perimeter of its nets. It stands in for optimize_mirroring, whose candidate order follows
+# the addresses of the nets in memory, so that two runs of one database differed by a cell (run R13).
+# Nets with more than 100 pins, such as the scan enable, are left out, as the tool does.
+proc mirror_cells {} {
+  set block [ord::get_db_block]
+  set flip {R0 MY MY R0 MX R180 R180 MX}
+  array set small {}
+  foreach net [$block getNets] {
+    set small($net) [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+                           && [llength [$net getITerms]] <= 100}]
+  }
+  set names {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lappend names [$inst getName]
+  }
+  set mirrored 0
+  set saved 0
+  foreach name [lsort $names] {
+    set inst [$block findInst $name]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $small($net) && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+    if {![llength $nets]} continue
+    set before [nets_hpwl $nets]
+    set orient [$inst getOrient]
+    $inst setLocationOrient [dict get $flip $orient]
+    set gain [expr {$before - [nets_hpwl $nets]}]
+    if {$gain > 0} {
+      incr mirrored
+      incr saved $gain
+    } else {
+      $inst setLocationOrient $orient
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "mirror_cells: %d cells mirrored, half-perimeter %.1f um shorter" $mirrored [expr {double($saved) / $dbu}]]
+}
+
+proc nets_hpwl {nets} {
+  set total 0
+  foreach net $nets {
+    set box [$net getTermBBox]
+    incr total [expr {[$box dx] + [$box dy]}]
+  }
+  return $total
+}
+
+# ===========================================================================
 # Picture
 # ===========================================================================
 # Die, core, cells, macros and pins as boxes in um, drawn by flow/picture.py
@@ -200,7 +257,13 @@ proc picture {stage} {
     if {[$master isBlock]} {
       set kind [expr {[$master getName] eq "ctb_lane" ? "block" : "macro"}]
     } elseif {[$master getType] eq "CORE"} {
-      set kind [expr {[string match *CTS* [$inst getName]] ? "clock" : "cell"}]
+      if {[string match spare_* [$inst getName]]} {
+        set kind spare
+      } elseif {[string match *CTS* [$inst getName]]} {
+        set kind clock
+      } else {
+        set kind cell
+      }
     } else {
       continue
     }

@@ -13,6 +13,7 @@ COLOURS = {
     "core":  (236, 236, 236),
     "cell":  (120, 120, 120),
     "clock": (230, 140, 20),
+    "spare": (0, 0, 0),
     "macro": (70, 110, 200),
     "block": (60, 160, 90),
     "pin":   (220, 30, 30),
@@ -51,7 +52,7 @@ def main():
     # Congestion tiles from white (empty) to red (full or over)
     kinds = list(COLOURS)
     if arguments.heat:
-        kinds = [kind for kind in kinds if kind not in ("cell", "clock")]
+        kinds = [kind for kind in kinds if kind not in ("cell", "clock", "spare")]
         with open(arguments.heat) as file:
             for row in csv.reader(file):
                 if row[0] == "x0":

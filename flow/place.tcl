@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 source flow/open.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 open_design $out/floorplan.odb
 
 lassign $layers($level,signal) bottom_layer top_layer
@@ -36,6 +37,12 @@ repair_tie_fanout -separation 2 [join $tech(tie_low) /]
 repair_tie_fanout -separation 2 [join $tech(tie_high) /]
 
 # ===========================================================================
+# Spare cells
+# ===========================================================================
+# After the chains and the tie repair, so that neither takes them; detailed placement legalises them
+insert_spares $level
+
+# ===========================================================================
 # Detailed placement and timing repair
 # ===========================================================================
 detailed_placement
@@ -43,7 +50,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $place(setup_margin_ps) -repair_tns 100 -max_utilization $place(max_util,$level)
 vt_cap $tech(slvt_cap_pct)
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement
 
 # New buffers and ties join the supply nets

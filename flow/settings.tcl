@@ -65,6 +65,36 @@ set scan(band_um)        8.0
 set scan(sync_first_stage) {\.stage1(\[\d+\])?\$}
 
 # ===========================================================================
+# Spare cells
+# ===========================================================================
+# One group: kind, master, number. RVT, none of the platform's xp sizes; the flops are the scan
+# flops that the scan stage places. Inputs tied low by one tie cell a group, outputs open.
+set spare(cells) {
+  inv   INVx2_ASAP7_75t_R   2
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2  NOR2x1_ASAP7_75t_R  2
+  nand3 NAND3x1_ASAP7_75t_R 1
+  nor3  NOR3x1_ASAP7_75t_R  1
+  and4  AND4x1_ASAP7_75t_R  1
+  or4   OR4x1_ASAP7_75t_R   1
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  xor2  XOR2x1_ASAP7_75t_R  1
+  buf   BUFx4f_ASAP7_75t_R  1
+  dff   SDFHx1_ASAP7_75t_R  2
+}
+set spare(group_size)        16
+set spare(flop_pattern)      SDFH*
+# About 2% of each level's cells; the top keeps at least 20 groups in its east third
+set spare(groups,ctb_lane)   7
+set spare(groups,ctb_top)    35
+set spare(east_min,ctb_lane) 0
+set spare(east_min,ctb_top)  20
+# Density bins, and the length of a group's first row before it turns to the second
+set spare(bin_um)            20.0
+set spare(row_um)            4.5
+
+# ===========================================================================
 # Clock tree
 # ===========================================================================
 # Hold margin at FF in every repair from the tree on. The lane keeps 10 ps, since a lane timed flat
@@ -91,3 +121,7 @@ set grt(setup_margin_ps)       $margin(grt)
 # Detailed route
 # ===========================================================================
 set route(end_iteration)       64
+# Markers left by the router: rounds of rip-up and reroute, the first on the markers' nets only, the
+# later ones also on the nets whose wires come this near a marker
+set route(repair_rounds)       3
+set route(repair_reach_um)     2.0

@@ -14,7 +14,7 @@ OPENROAD_TCL   := openroad -no_init -no_splash -exit
 LEVEL_DBS       = --top build/ctb_top/$(CHECK_STAGE).odb --lane build/ctb_lane/$(CHECK_STAGE).odb
 
 .PHONY: ci-floorplan checks checks-unit check-utilization check-slvt check-clocks check-layer-rc check-flat-timing \
-        check-scan check-reset check-exceptions check-crossing-proof
+        check-scan check-reset check-exceptions check-crossing-proof base-digest check-base-digest
 
 checks: check-utilization check-slvt check-clocks check-layer-rc check-flat-timing check-scan check-reset \
         check-exceptions check-crossing-proof
@@ -62,3 +62,24 @@ ci-floorplan: build/ctb_top/place.odb build/ctb_lane/place.odb
 	grep -q "u_lane1 in R0" $(CHECK_OUT)/floorplan_fault.log
 	grep -q "chain 8 ends" $(CHECK_OUT)/floorplan_fault.log
 	@echo "ci-floorplan: targets met, damaged copy rejected"
+
+# ===========================================================================
+# Base digest
+# ===========================================================================
+# Each level's base layers (die, core, pins, every instance with master, origin, orientation and
+# status, fill and spares included), written at a release with their generator and committed in
+# runs/base; a later build of the release commit is compared with them.
+BASE_DIGESTS := runs/base
+
+base-digest: build/ctb_lane/final.odb build/ctb_top/final.odb
+	mkdir -p $(BASE_DIGESTS)
+	for level in ctb_lane ctb_top; do \
+	  $(OPENROAD_PY) scripts/base_digest.py --db build/$$level/final.odb --out $(BASE_DIGESTS)/$$level.base.gz || exit 1; \
+	done
+
+check-base-digest:
+	failed=0; \
+	for level in ctb_lane ctb_top; do \
+	  $(OPENROAD_PY) scripts/base_digest.py --db build/$$level/final.odb --compare $(BASE_DIGESTS)/$$level.base.gz || failed=1; \
+	done; \
+	exit $$failed

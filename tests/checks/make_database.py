@@ -39,3 +39,21 @@ for master_name, width, height, kind, count in json.load(open(spec)):
         inst.setPlacementStatus("PLACED")
 
 odb.write_db(database, out)
+
+
+# ===========================================================================
+# Moved copy
+# ===========================================================================
+# Optional arguments INSTANCE DX DY (um) move that one instance and write the database again, for
+# the tests that need a copy with one changed placement
+def move_instance(block, name, dx_um, dy_um):
+    inst = block.findInst(name)
+    if inst is None:
+        sys.exit(f"no instance {name} in {block.getName()}")
+    x, y = inst.getLocation()
+    inst.setLocation(x + int(round(dx_um * dbu)), y + int(round(dy_um * dbu)))
+
+
+if len(sys.argv) == 9:
+    move_instance(block, sys.argv[6], float(sys.argv[7]), float(sys.argv[8]))
+    odb.write_db(database, out)
