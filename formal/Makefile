@@ -73,3 +73,42 @@ $(eval $(call fault,read-data,ctb_regs.sv,s/^      xfer_rdata <= read_value;/   
 # The bridge loads write data from the bus while its request is high; the bench's master holds
 # HWDATA in wait states, as AHB-Lite requires, so only the proof can show it
 $(eval $(call fault,write-data,ctb_ahb_bridge.sv,s/if (state == STATE_DATA) begin/if (state == STATE_DATA || state == STATE_WAIT) begin/,u_regs,no))
+
+# ===========================================================================
+# Surviving lane mutant
+# ===========================================================================
+# Sign-off's survivor in the lane output FIFO, proved equivalent under the packer's outputs on
+# data bits 20 and 21 of entry 2, with entry 3's low 40 data bits proved 0. With the low 40 bits
+# of the second word free, both checks must fail. Yosys writes the mutation into each run's
+# src/mutation.ys, which must name the select at line 100.
+.PHONY: mutant mutant-bit21 mutant-bit22 mutant-cover mutant-bad-outputs mutant-bad-entry3
+
+mutant: mutant-bit21 mutant-bit22 mutant-cover mutant-bad-outputs mutant-bad-entry3
+	@echo "mutant: equivalent on data bits 20 and 21 of entry 2, bad cases rejected"
+
+# $(1) task, $(2) entry struct bit
+define mutant_proof
+mutant-$(1):
+	$(SBY) -f lane_fifo_mutant.sby -d $(RUNS)/mutant-$(1) $(1)
+	grep -q "^mutate -mode const0 .*-wire u_mutant.g_entry\[2\].move_data -wirebit $(2) -src ctb_lane_output_fifo.sv:100\." \
+	  $(RUNS)/mutant-$(1)/src/mutation.ys
+endef
+
+$(eval $(call mutant_proof,bit21,21))
+$(eval $(call mutant_proof,bit22,22))
+
+mutant-cover:
+	$(SBY) -f lane_fifo_mutant.sby -d $(RUNS)/mutant-cover cover
+
+# $(1) task, $(2) assertion that must fail
+define mutant_bad
+mutant-bad-$(1):
+	mkdir -p $(RUNS)
+	! $(SBY) -f lane_fifo_mutant.sby -d $(RUNS)/mutant-bad_$(1) bad_$(1) > $(RUNS)/mutant-bad_$(1).log
+	grep -q "DONE (FAIL" $(RUNS)/mutant-bad_$(1).log
+	grep -q "failed assertion .*$(2) at lane_fifo_mutant.sv" $(RUNS)/mutant-bad_$(1).log
+	@echo "mutant-bad-$(1): rejected as expected"
+endef
+
+$(eval $(call mutant_bad,outputs,outputs_equal))
+$(eval $(call mutant_bad,entry3,entry3_low_zero))

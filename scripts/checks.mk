@@ -14,10 +14,10 @@ OPENROAD_TCL   := openroad -no_init -no_splash -exit
 LEVEL_DBS       = --top build/ctb_top/$(CHECK_STAGE).odb --lane build/ctb_lane/$(CHECK_STAGE).odb
 
 .PHONY: ci-floorplan checks checks-unit check-utilization check-slvt check-clocks check-layer-rc check-flat-timing \
-        check-scan check-reset check-exceptions check-crossing-proof base-digest check-base-digest
+        check-scan check-reset check-exceptions check-crossing-proof check-mutant-proof base-digest check-base-digest
 
 checks: check-utilization check-slvt check-clocks check-layer-rc check-flat-timing check-scan check-reset \
-        check-exceptions check-crossing-proof
+        check-exceptions check-crossing-proof check-mutant-proof
 
 check-utilization:
 	$(OPENROAD_PY) scripts/utilization.py $(LEVEL_DBS)
@@ -46,6 +46,10 @@ check-exceptions:
 # The crossing proof, its cover, the clock ratio it needs, its bench run and its damaged copies
 check-crossing-proof:
 	$(MAKE) -C formal all OUT=../$(CHECK_OUT)/formal
+
+# The lane's surviving sign-off mutant proven equivalent, with its two bad cases that must fail
+check-mutant-proof:
+	$(MAKE) -C formal mutant OUT=../$(CHECK_OUT)/formal
 
 # Each check seen to fail on a bad input
 checks-unit:
