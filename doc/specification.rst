@@ -865,10 +865,21 @@ Check                     What it does
 ========================  =========================================================================
 Scan shift                Simulates the final netlists in shift mode and passes a pattern through
                           each of the 16 chains, checking each chain's length and output
-Reset, four-state         Simulates the RTL, elaborated into plain Verilog by Yosys, in Icarus from
-                          unknown flop and memory states through both resets, and fails if
-                          sen0_ready, sen1_ready, mac_tvalid, ahb_readyout or ahb_resp is unknown
-                          after reset. The final netlists are not simulated in four states
+Reset, four-state         Simulates in Icarus, from unknown flop and memory states, the RTL and the
+                          final netlist of each level, with the project's SRAM models and the kit's
+                          cell models (LVT and SLVT cells as their RVT models); the top's four lane
+                          blocks are the lane's final netlist. Fails if a control output
+                          (sen0_ready, sen1_ready, mac_tvalid, ahb_readyout, ahb_resp; px_ready and
+                          cw_valid in the lane) is unknown after reset, or if a register that needs
+                          a reset is unknown after the first clock edge in reset or at the end of
+                          the held reset. A register needs a reset when the RTL makes its next
+                          state a constant while its domain's reset is asserted. A register that
+                          stays unknown passes only when the edge reached its clock pin and a SAT
+                          proof shows its D input constant under reset (two frame builder write
+                          pointer bits, whose reset logic computes x AND NOT x). Instances named
+                          spare_* are left out and counted (section 9.9); a spare_* flop that is
+                          clocked, drives a net or has an RTL register's name is checked like any
+                          other
 Flat timing               Reads both levels' final netlists and parasitics in OpenSTA, every lane
                           copy by its instance, in both modes at SS and FF, and fails on any path
                           from an input port to an output port (IF-TM-01)

@@ -14,7 +14,8 @@ OPENROAD_TCL   := openroad -no_init -no_splash -exit
 LEVEL_DBS       = --top build/ctb_top/$(CHECK_STAGE).odb --lane build/ctb_lane/$(CHECK_STAGE).odb
 
 .PHONY: ci-floorplan checks checks-unit check-utilization check-slvt check-clocks check-layer-rc check-flat-timing \
-        check-scan check-reset check-exceptions check-crossing-proof check-mutant-proof base-digest check-base-digest
+        check-scan check-reset check-reset-rtl check-reset-lane check-reset-top check-exceptions check-crossing-proof \
+        check-mutant-proof base-digest check-base-digest
 
 checks: check-utilization check-slvt check-clocks check-layer-rc check-flat-timing check-scan check-reset \
         check-exceptions check-crossing-proof check-mutant-proof
@@ -37,8 +38,17 @@ check-flat-timing:
 check-scan:
 	$(PYTHON) scripts/scan_shift_sim.py --level ctb_top --stage $(CHECK_STAGE) --out $(CHECK_OUT)/scan_shift
 
-check-reset:
+# The RTL, then each level's netlist; the top's lane blocks are the lane's netlist
+check-reset: check-reset-rtl check-reset-lane check-reset-top
+
+check-reset-rtl:
 	$(PYTHON) scripts/reset_xcheck.py --out $(CHECK_OUT)/reset_xcheck
+
+check-reset-lane:
+	$(PYTHON) scripts/reset_xcheck.py --level ctb_lane --stage $(CHECK_STAGE) --out $(CHECK_OUT)/reset_xcheck_ctb_lane
+
+check-reset-top:
+	$(PYTHON) scripts/reset_xcheck.py --level ctb_top --stage $(CHECK_STAGE) --out $(CHECK_OUT)/reset_xcheck_ctb_top
 
 check-exceptions:
 	CHECK_STAGE=$(CHECK_STAGE) CHECK_OUT=$(CHECK_OUT)/exception_report $(OPENROAD_TCL) scripts/exception_report.tcl

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// reset_xcheck_tb.sv : unknown control outputs after each reset
+// reset_xcheck_tb.sv : unknown outputs and registers after resets
 // ---------------------------------------------------------------------------
 `timescale 1ns / 1ps
 
@@ -10,11 +10,61 @@ module reset_xcheck_tb;
   logic hclk       = 1'b0;
   logic rst_core_n = 1'b0;
   logic hresetn    = 1'b0;
+  logic test_mode  = 1'b1;
+  logic running    = 1'b0;
 
-  always #0.625 clk_core = ~clk_core;
-  always #2.5   hclk     = ~hclk;
+  initial begin
+    wait (running);
+    forever #0.625 clk_core = ~clk_core;
+  end
 
-  // Outputs; every input is held idle in the port list
+  initial begin
+    wait (running);
+    forever #2.5 hclk = ~hclk;
+  end
+
+  // Inputs, unknown in the first reset edge and idle afterwards
+  logic        sen0_valid;
+  logic [31:0] sen0_data;
+  logic [3:0]  sen0_keep;
+  logic [3:0]  sen0_marks;
+  logic        sen1_valid;
+  logic [31:0] sen1_data;
+  logic [3:0]  sen1_keep;
+  logic [3:0]  sen1_marks;
+  logic        mac_tready;
+  logic [31:0] ptp_time_ns;
+  logic        ahb_sel;
+  logic [11:0] ahb_addr;
+  logic [1:0]  ahb_trans;
+  logic        ahb_write;
+  logic [2:0]  ahb_size;
+  logic [31:0] ahb_wdata;
+  logic        ahb_ready;
+  logic [15:0] scan_in;
+
+  task automatic drive_inputs(logic unknown);
+    sen0_valid  = unknown ? 'x : 1'b0;
+    sen0_data   = unknown ? 'x : 32'h0;
+    sen0_keep   = unknown ? 'x : 4'h0;
+    sen0_marks  = unknown ? 'x : 4'h0;
+    sen1_valid  = unknown ? 'x : 1'b0;
+    sen1_data   = unknown ? 'x : 32'h0;
+    sen1_keep   = unknown ? 'x : 4'h0;
+    sen1_marks  = unknown ? 'x : 4'h0;
+    mac_tready  = unknown ? 'x : 1'b1;
+    ptp_time_ns = unknown ? 'x : 32'h0;
+    ahb_sel     = unknown ? 'x : 1'b0;
+    ahb_addr    = unknown ? 'x : 12'h0;
+    ahb_trans   = unknown ? 'x : 2'b00;
+    ahb_write   = unknown ? 'x : 1'b0;
+    ahb_size    = unknown ? 'x : 3'b010;
+    ahb_wdata   = unknown ? 'x : 32'h0;
+    ahb_ready   = unknown ? 'x : 1'b1;
+    scan_in     = unknown ? 'x : 16'h0;
+  endtask
+
+  // Outputs
   logic        sen0_ready;
   logic        sen1_ready;
   logic        mac_tvalid;
@@ -29,45 +79,53 @@ module reset_xcheck_tb;
   ctb_top dut (
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
-    .sen0_valid       (1'b0),
+    .sen0_valid       (sen0_valid),
     .sen0_ready       (sen0_ready),
-    .sen0_data        (32'h0),
-    .sen0_keep        (4'h0),
-    .sen0_frame_start (1'b0),
-    .sen0_frame_end   (1'b0),
-    .sen0_line_end    (1'b0),
-    .sen0_crc_error   (1'b0),
-    .sen1_valid       (1'b0),
+    .sen0_data        (sen0_data),
+    .sen0_keep        (sen0_keep),
+    .sen0_frame_start (sen0_marks[0]),
+    .sen0_frame_end   (sen0_marks[1]),
+    .sen0_line_end    (sen0_marks[2]),
+    .sen0_crc_error   (sen0_marks[3]),
+    .sen1_valid       (sen1_valid),
     .sen1_ready       (sen1_ready),
-    .sen1_data        (32'h0),
-    .sen1_keep        (4'h0),
-    .sen1_frame_start (1'b0),
-    .sen1_frame_end   (1'b0),
-    .sen1_line_end    (1'b0),
-    .sen1_crc_error   (1'b0),
+    .sen1_data        (sen1_data),
+    .sen1_keep        (sen1_keep),
+    .sen1_frame_start (sen1_marks[0]),
+    .sen1_frame_end   (sen1_marks[1]),
+    .sen1_line_end    (sen1_marks[2]),
+    .sen1_crc_error   (sen1_marks[3]),
     .mac_tvalid       (mac_tvalid),
-    .mac_tready       (1'b1),
+    .mac_tready       (mac_tready),
     .mac_tdata        (mac_tdata),
     .mac_tkeep        (mac_tkeep),
     .mac_tlast        (mac_tlast),
-    .ptp_time_ns      (32'h0),
+    .ptp_time_ns      (ptp_time_ns),
     .hclk             (hclk),
     .hresetn          (hresetn),
-    .ahb_sel          (1'b0),
-    .ahb_addr         (12'h0),
-    .ahb_trans        (2'b00),
-    .ahb_write        (1'b0),
-    .ahb_size         (3'b010),
-    .ahb_wdata        (32'h0),
-    .ahb_ready        (1'b1),
+    .ahb_sel          (ahb_sel),
+    .ahb_addr         (ahb_addr),
+    .ahb_trans        (ahb_trans),
+    .ahb_write        (ahb_write),
+    .ahb_size         (ahb_size),
+    .ahb_wdata        (ahb_wdata),
+    .ahb_ready        (ahb_ready),
     .ahb_readyout     (ahb_readyout),
     .ahb_resp         (ahb_resp),
     .ahb_rdata        (ahb_rdata),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
-    .scan_in          (16'h0),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
     .scan_out         (scan_out)
   );
+
+  // Every flop of a netlist, from a file that the check writes
+`ifdef XCHECK_REGISTERS
+  `include "reset_xcheck_registers.svh"
+`else
+  task automatic sample_registers(string point);
+  endtask
+`endif
 
   // ===========================================================================
   // Sampling
@@ -115,19 +173,39 @@ module reset_xcheck_tb;
   // Sequence
   // ===========================================================================
   // A sample before the first clock edge shows that the simulation starts unknown. It is reported
-  // apart and not counted. The synchronisers need both clocks running during reset, so a held reset
-  // is checked only after 16 cycles of its clock, once it has reached every register.
+  // apart and not counted. The first edge of both clocks comes in test mode, where each reset port
+  // drives its domain's reset past the synchroniser, with every other input unknown: a register
+  // with a synchronous reset is known after that one edge, and any other register still depends
+  // on the unknown state or inputs. After it the resets pass the synchronisers, which need both
+  // clocks running during reset, so a held reset is checked only after 16 cycles of its clock,
+  // once it has reached every register.
   initial begin
+    drive_inputs(1'b1);
     #0.1;
     window = "power_up";
     sample_all();
+    sample_registers("power_up");
     window = "";
     power_up_unknowns = unknowns;
     unknowns = 0;
     samples  = 0;
     $display("XCHECK window power_up: %0d unknown samples", power_up_unknowns);
+    #0.4;
+    clk_core = 1'b1;
+    hclk     = 1'b1;
+    #0.25;
+    sample_registers("reset_edge");
+    #0.25;
+    clk_core  = 1'b0;
+    hclk      = 1'b0;
+    test_mode = 1'b0;
+    drive_inputs(1'b0);
+    running = 1'b1;
+
     repeat (64) @(posedge clk_core);
     check("both_resets_held", 32);
+    @(negedge clk_core);
+    sample_registers("reset_end");
     rst_core_n = 1'b1;
     hresetn    = 1'b1;
     check("after_both_resets", 400);
