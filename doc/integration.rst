@@ -111,20 +111,26 @@ are clocked 6.0, 2.9 and 1.9 ps after the top's at SS, TT and FF, and the regist
 over 56.2 ps at SS, within the 62.5 ps limit of the clock check (R12). Sign-off times the top with the
 lanes' views and the flat timing script reads both levels whole, and both pass (section 11).
 
-The mean arrival at the top's registers with a sharp edge at the clock pin, as the hand-off Liberty
-views are written, is given by the hand-off clock files (ctb_top_CORNER.clock.tcl, written by the
-views stage on the top's final database and extraction of each corner). With the SDC's port driver it
-is the reference of the port budgets (section 5), as the headers of the hand-off SDC files give it.
-Both are given in the following table (ps, R12).
+The hand-off clock files (ctb_top_CORNER.clock.tcl, written by the views stage on the top's final
+database and extraction of each corner) give the mean arrival at the top's registers counted from the
+clock pin. The views stage times the pin behind the SDC's port driver (BUFx2_ASAP7_75t_R) and takes off
+the driver's delay to the pin's first loads, so the edge at the pin is the port driver's. With the
+driver's delay the mean is the reference of the port budgets (section 5), as the headers of the
+hand-off SDC files give it. Both are given in the following table (ps, R12).
 
 ==========  ==========================  ==========  ==========  ==========
-Clock       Clock pin                   SS          TT          FF
+Clock       Counted from                SS          TT          FF
 ==========  ==========================  ==========  ==========  ==========
-clk_core    Sharp edge at the pin       413.1       295.8       228.3
-clk_core    Behind the port driver      428.6       305.9       235.4
-hclk        Sharp edge at the pin       84.3        59.0        44.5
-hclk        Behind the port driver      96.2        67.2        50.6
+clk_core    The clock pin               413.1       295.8       228.3
+clk_core    The port driver's input     428.6       305.9       235.4
+hclk        The clock pin               84.3        59.0        44.5
+hclk        The port driver's input     96.2        67.2        50.6
 ==========  ==========================  ==========  ==========  ==========
+
+With a sharp edge at the clk_core pin the mean reads 399.9, 288.3 and 223.6 ps at SS, TT and FF, that
+is 13.2, 7.5 and 4.7 ps earlier, because the first tree buffers switch faster (R12's final databases
+and extraction, one OpenSTA session a corner). A chip that drives the pin with a sharper edge than the
+port driver's clocks the registers correspondingly earlier.
 
 The insertion delay of hclk behind the port driver is given in the following table (ps, R12), from
 the same sessions. hclk clocks 90 registers: the AHB bridge's 88 and the two flops of its reset
@@ -137,21 +143,55 @@ hclk registers, min to max               94.1 to 98.2      65.3 to 68.9      48.
 hclk registers, mean                     96.2              67.2              50.6
 =======================================  ================  ================  ================
 
-The top's Liberty views give the clock tree paths of the rising edge in the following table (ps, R12).
-They are written with the lanes by their Liberty views and the frame queues by their typical view,
-and are estimates. In R12's views the max_clock_tree_path of clk_core is smaller than its
-min_clock_tree_path at every corner, and neither matches the register arrivals above. The cause was
-not analysed in R12, and a chip tool that balances to these paths would read the wrong insertion
-delay.
+2.3 Clock tree paths of the Liberty views
+-----------------------------------------
 
-==========  ==========================  ==========  ==========  ==========
-Clock       Timing type                 SS          TT          FF
-==========  ==========================  ==========  ==========  ==========
-clk_core    min_clock_tree_path         289.2       210.2       164.7
-clk_core    max_clock_tree_path         152.5       110.7       87.2
-hclk        min_clock_tree_path         70.8        50.6        38.9
-hclk        max_clock_tree_path         79.9        57.7        45.0
-==========  ==========================  ==========  ==========  ==========
+Each clock pin of the top's Liberty views has a min_clock_tree_path and a max_clock_tree_path for the
+rising and the falling edge. They give the earliest and the latest arrival at the clock's registers,
+counted from the pin as the clock files count (section 2.2) and midway between the early and the late
+arrival. A lane's registers count at the arrival at the lane's clock pin plus the lane view's own
+clock tree paths, which the lane's views stage writes in the same way. SRAM clock pins, clock gates and
+spare flops are not counted. The views stage measures the paths in the session that writes each view
+and writes them over the values of OpenSTA's write_timing_model. A chip tool reads them as the block's
+insertion delay. OpenSTA, timing a chip netlist that holds only ctb_top with R12's SS view rewritten in
+this way, reports 394.86 to 454.52 ps of internal clock latency for clk_core.
+
+The writer's own values do not describe the registers. write_timing_model takes every pin that clocks
+a timing check as a clock sink, including the SRAM clock pins and the lanes' clock pins. It selects the
+latest sink by its arrival plus the sink's own clock tree path, and then writes only the arrival at the
+sink's pin. In R12's views the min_clock_tree_path of clk_core was therefore the clock pin of a frame
+queue, which the tree clocks ahead of the registers on purpose (289.2 ps at SS), and the
+max_clock_tree_path was the arrival at the clock pin of u_lane0 without the lane's insertion delay
+behind it (152.5 ps at SS). The lane's own R12 views gave 219.5 ps (a register) and 299.1 ps (the line
+buffer's clock pin) at SS.
+
+The rewritten clock tree paths of the rising edge are compared with the register arrivals of section
+2.2 (the clock check at SS and FF, the further flat session at TT) in the following table (ps). The views were written by the present views stage from
+R12's final databases and extraction, one session a corner, outside make. The clock check counts from
+the input of the port driver and the views from the pin's first loads, so the driver's delay to those
+loads stands between them. The last column is the view plus that delay less the clock check, from the
+unrounded figures.
+
+==========  ======  ==================  ===========  ==================  ================
+Clock       Corner  Clock check,        Port driver  Views, min to max   Difference,
+                    registers           to loads     clock tree path     earliest, latest
+==========  ======  ==================  ===========  ==================  ================
+clk_core    SS      410.4 to 466.6      15.5         394.9 to 454.5      0.0, +3.4
+clk_core    TT      291.8 to 331.4      10.1         281.7 to 320.4      0.0, -0.8
+clk_core    FF      222.1 to 256.2      7.1          215.0 to 249.1      0.0, 0.0
+hclk        SS      94.1 to 98.2        11.9         82.2 to 86.3        0.0, 0.0
+hclk        TT      65.3 to 68.9        8.2          57.1 to 60.7        0.0, 0.0
+hclk        FF      48.7 to 52.2        6.0          42.7 to 46.2        0.0, 0.0
+==========  ======  ==================  ===========  ==================  ================
+
+The earliest register of clk_core is a top register at every corner, and so is the latest at FF. At SS
+and TT the latest is a lane register (u_lane0/u_line_buffer.read_pending). Its figure rests on the lane
+view's clock tree paths and is an estimate. These paths are measured behind the lane's own port driver,
+whose edge at the lane pin differs from that of the top's clock buffer, and the view places that
+register 3.4 ps late at SS and 0.8 ps early at TT. At SS the lane view gives 248.6 to 289.2 ps. The top's
+tree balances to the lanes' clock files, not to these paths (flow baseline, section 5.2), and the top
+timed on R12's final database with R12's lane views or the rewritten ones gives the same setup and
+hold slack and the same mean clock arrival at SS and FF.
 
 3. Resets
 =========

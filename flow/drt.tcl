@@ -14,7 +14,7 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $cts(clock_bottom_lay
 # ===========================================================================
 detailed_route -droute_end_iter $route(end_iteration) -output_drc $out/reports/route.drc.rpt -verbose 1
 puts "route: [drt::detailed_route_num_drvs] DRC markers after the first route"
-set markers [repair_markers route $out/reports/route.drc.rpt]
+set markers [repair_markers route $out/reports/route.drc.rpt [drt::detailed_route_num_drvs]]
 puts "route: $markers DRC markers"
 
 # Extraction drops the router's patches, so the database is written first

@@ -153,7 +153,7 @@ while {[catch eco_route message]} {
   destroy_wires [list $net]
 }
 puts "eco: [drt::detailed_route_num_drvs] DRC markers after the route"
-set markers [repair_markers eco $out/reports/eco.drc.rpt]
+set markers [repair_markers eco $out/reports/eco.drc.rpt [drt::detailed_route_num_drvs]]
 write_db $out/eco.odb
 
 # ===========================================================================

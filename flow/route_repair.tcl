@@ -62,10 +62,10 @@ proc marker_nets {markers reach_um} {
   return $nets
 }
 
-# Rounds of rip-up and reroute; returns the markers left. The report of each round is kept.
-proc repair_markers {stage report} {
+# Rounds of rip-up and reroute on the count of markers that the last route left in its report;
+# returns the markers left. The report of each round is kept.
+proc repair_markers {stage report count} {
   global route
-  set count [drt::detailed_route_num_drvs]
   for {set round 1} {$count > 0 && $round <= $route(repair_rounds)} {incr round} {
     set markers [read_markers $report]
     if {[llength $markers] != $count} {
