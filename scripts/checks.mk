@@ -15,10 +15,10 @@ LEVEL_DBS       = --top build/ctb_top/$(CHECK_STAGE).odb --lane build/ctb_lane/$
 
 .PHONY: ci-floorplan checks checks-unit check-utilization check-slvt check-clocks check-layer-rc check-flat-timing \
         check-scan check-reset check-reset-rtl check-reset-lane check-reset-top check-exceptions check-crossing-proof \
-        check-mutant-proof base-digest check-base-digest
+        check-mutant-proof check-spares base-digest check-base-digest
 
 checks: check-utilization check-slvt check-clocks check-layer-rc check-flat-timing check-scan check-reset \
-        check-exceptions check-crossing-proof check-mutant-proof
+        check-exceptions check-crossing-proof check-mutant-proof check-spares
 
 check-utilization:
 	$(OPENROAD_PY) scripts/utilization.py $(LEVEL_DBS)
@@ -56,6 +56,15 @@ check-exceptions:
 # The crossing proof, its cover, the clock ratio it needs, its bench run and its damaged copies
 check-crossing-proof:
 	$(MAKE) -C formal all OUT=../$(CHECK_OUT)/formal
+
+# Spare-cell groups of both levels: whole groups, regions, and spares near the top's counters and
+# read-data register (specification, section 9.9)
+check-spares:
+	mkdir -p $(CHECK_OUT)
+	for level in ctb_lane ctb_top; do \
+	  $(OPENROAD_PY) scripts/spare_inventory.py --db build/$$level/$(CHECK_STAGE).odb --level $$level \
+	    --out $(CHECK_OUT)/spare_inventory_$$level.txt || exit 1; \
+	done
 
 # The lane's surviving sign-off mutant proven equivalent, with its two bad cases that must fail
 check-mutant-proof:
