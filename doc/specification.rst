@@ -699,11 +699,15 @@ Rules (CTB-SP-02 to CTB-SP-05):
   each bin, and each stands at the centre of its bin's cells; the top keeps at least 20 groups in
   the east third of its core, where the frame builders, the register file and the frame arbiter
   stand. The run record gives the inventory by unit region.
-- CTB-SP-05: the project's own checks that list flops or clock pins (the landing check's unclocked
-  endpoints, the clock arrivals of the clock skew and flat timing checks, the scan check and the
-  four-state reset check) leave out instances named spare_* and say so in their reports: a spare
-  flop's clock is tied low until a metal-only change uses it, so it has no arrival, no chain and no
-  reset. Each check still fails on a non-spare flop left unclocked (tests/checks).
+- CTB-SP-05: a spare flop is an instance at a level's top (ctb_top, or ctb_lane in each lane copy)
+  whose name starts with spare_ and whose outputs are on no net. Its clock pin stays tied low until
+  a metal-only change uses it, so it has no clock arrival, stands on no scan chain and has no reset.
+  The landing check leaves its clock pin out of the unclocked endpoints, the flat timing check out of
+  the unclocked registers, the clock skew check out of the clock arrivals, the scan shift check out
+  of the flops that the chains must hold, and the four-state reset check out of the registers that
+  need a reset. Each check reports the count in a note with this reason. A spare_ name below a
+  level's top, or a spare flop whose output is on a net, is checked like every other flop, and each
+  check fails on an unclocked flop that is not a spare (tests/checks).
 
 A metal-only change uses a spare in three steps: clear dont_touch on the spares it takes, lift the
 inputs it needs from the tie net, and connect them and the output to the changed logic; the new

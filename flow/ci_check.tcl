@@ -20,12 +20,33 @@ proc verdict {name problems {detail {}}} {
 # ===========================================================================
 # Constraints
 # ===========================================================================
+# A spare flop is an instance at the level's top named spare_*, with its clock pin tied low and its
+# outputs on no net until a metal-only change uses it. Its pins are left out of the unclocked
+# endpoints.
+proc spare_flop_pin {object} {
+  if {![regexp {^(spare_\w*)/[^/]+$} $object -> name]} {
+    return 0
+  }
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # An endpoint that only a set_max_delay times, such as a reset synchroniser's first stage behind its
 # asynchronous port, has no clocked path but is bounded
 set unconstrained 0
+set spares {}
 foreach error [sta::check_timing_cmd 0 0 0 1 1 0 0] {
   puts [lindex $error 0]
   foreach object [lrange $error 1 end] {
+    if {[spare_flop_pin $object]} {
+      puts "  $object: spare flop"
+      dict set spares [file dirname $object] 1
+      continue
+    }
     set bounded 0
     foreach path [find_timing_paths -to [get_pins -quiet $object] -path_delay max] {
       if {[$path slack] < 1e30} {
@@ -40,6 +61,8 @@ foreach error [sta::check_timing_cmd 0 0 0 1 1 0 0] {
     }
   }
 }
+puts "ci_check unconstrained_endpoints: note: [dict size $spares] spare flops (spare_*) left out: clock tied low\
+  until a metal-only change uses them"
 verdict unconstrained_endpoints $unconstrained "unclocked or unconstrained endpoints"
 
 # ===========================================================================

@@ -10,9 +10,11 @@ set stage       [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : 
 set skew_pct    [expr {[info exists ::env(CHECK_SKEW_PCT)] ? $::env(CHECK_SKEW_PCT) : 5}]
 set folder      [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks/clock_report"}]
 set build       [expr {[info exists ::env(CHECK_BUILD)] ? $::env(CHECK_BUILD) : "build"}]
+set sdc_folder  [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints"}]
 set corners     {SS FF}
 set lanes       {u_lane0 u_lane1 u_lane2 u_lane3}
-set limit_text  "registers $skew_pct% of each clock's period flat, SRAMs on schedule, at SS and FF"
+set limit_text  "registers $skew_pct% of each clock's period flat, SRAMs on schedule, at SS and FF;\
+  every register clocked"
 
 # SRAM clock schedule: arrival after the mean of the registers of its own block, ps, from and to
 set schedule(fakeram7_256x256,SS)   {-130 -40}
@@ -29,13 +31,13 @@ set schedule(fakeregfile_128x64,FF) {15   45}
 # timing check. Timing each level alone would count the lane's own clock port driver on top of the
 # top's buffer in front of the lane's pin.
 proc measure {} {
-  global stage corners folder build
+  global stage corners folder build sdc_folder
   file mkdir $folder
   foreach corner $corners {
     file delete $folder/arrivals.$corner
     set session($corner) [open "|env FLAT_TIMING_MODE=func FLAT_TIMING_CORNER=$corner \
       CLOCK_ARRIVALS=$folder/arrivals.$corner CHECK_STAGE=$stage CHECK_OUT=$folder CHECK_BUILD=$build \
-      sta -no_init -no_splash -exit scripts/flat_timing.tcl >& $folder/$corner.log" w]
+      CHECK_SDC=$sdc_folder sta -no_init -no_splash -exit scripts/flat_timing.tcl >& $folder/$corner.log" w]
   }
   set failed {}
   foreach corner $corners {
@@ -68,9 +70,13 @@ proc mean {values} {
 # ===========================================================================
 # Skew and schedule
 # ===========================================================================
+# The timing session lists each register clock pin that no clock reaches, other than a spare flop's,
+# and counts the spare flops
 proc judge {} {
   global corners folder skew_pct schedule
   set off_schedule {}
+  set unclocked {}
+  set spares_left_out 0
   set worst_pct 0.0
   set worst_text ""
   set report [open $folder/report.txt w]
@@ -83,7 +89,16 @@ proc judge {} {
     array unset registers
     array unset srams
     set clocks {}
+    set spares ""
     while {[gets $file line] >= 0} {
+      if {[lindex $line 0] eq "spare" && [llength $line] == 2 && [string is integer -strict [lindex $line 1]]} {
+        set spares [lindex $line 1]
+        continue
+      }
+      if {[lindex $line 0] eq "unclocked" && [llength $line] == 2} {
+        lappend unclocked "[lindex $line 1] at $corner"
+        continue
+      }
       if {[lindex $line 0] eq "period"} {
         set period([lindex $line 1]) [lindex $line 2]
         continue
@@ -109,6 +124,10 @@ proc judge {} {
     if {![llength $clocks]} {
       error "no arrivals in $folder/arrivals.$corner"
     }
+    if {$spares eq ""} {
+      error "no spare flop count in $folder/arrivals.$corner"
+    }
+    set spares_left_out [expr {max($spares_left_out, $spares)}]
 
     foreach clock [lsort $clocks] {
       foreach block [concat ctb_top $::lanes] {
@@ -150,10 +169,19 @@ proc judge {} {
       }
     }
   }
+  set line "note: $spares_left_out spare flops (spare_*) left out: clock tied low until a metal-only change uses them"
+  puts $line
+  puts $report "\n$line"
+  foreach item $unclocked {
+    puts $report "unclocked register clock pin $item"
+  }
   close $report
-  set passed [expr {$worst_pct <= $skew_pct && ![llength $off_schedule]}]
+  set passed [expr {$worst_pct <= $skew_pct && ![llength $off_schedule] && ![llength $unclocked]}]
   if {[llength $off_schedule]} {
     append worst_text "; off schedule: [join $off_schedule {, }]"
+  }
+  if {[llength $unclocked]} {
+    append worst_text "; [llength $unclocked] unclocked: [join [lrange $unclocked 0 3] {, }]"
   }
   return [list $passed $worst_text]
 }

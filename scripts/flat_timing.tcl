@@ -9,10 +9,13 @@ set check_name  flat_timing
 set stage       [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
 set folder      [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks/flat_timing"}]
 set build       [expr {[info exists ::env(CHECK_BUILD)] ? $::env(CHECK_BUILD) : "build"}]
+set sdc_folder  [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints"}]
 set modes       {func shift}
 set corners     {SS FF}
 set lanes       {u_lane0 u_lane1 u_lane2 u_lane3}
-set limit_text  "setup and hold slack >= 0 ps in func and shift at SS and FF; no input-to-output path in func"
+set limit_text  "setup and hold slack >= 0 ps in func and shift at SS and FF; no input-to-output path in func;\
+  every register clocked"
+set spare_note  "spare flops (spare_*) left out: clock tied low until a metal-only change uses them"
 
 # Netlist and parasitics of a level, one SPEF a corner
 proc netlist {level} {
@@ -37,10 +40,10 @@ proc worst_path {side} {
 # ===========================================================================
 # Each session loads one corner, as sign-off does, so no view mixes the corners
 proc load_flat {mode corner} {
-  global lanes tech
+  global lanes tech sdc_folder
   source build/tech/tech.tcl
   foreach file [concat [netlist ctb_top] [netlist ctb_lane] [parasitics ctb_top $corner] [parasitics ctb_lane $corner] \
-                  constraints/ctb_top.$mode.sdc $tech(libs,$corner)] {
+                  $sdc_folder/ctb_top.$mode.sdc $tech(libs,$corner)] {
     if {![file exists $file]} {
       error "missing $file"
     }
@@ -61,7 +64,7 @@ proc load_flat {mode corner} {
     read_spef -path $lane [parasitics ctb_lane $corner]
   }
   set ::clock_tree_built 1
-  read_sdc constraints/ctb_top.$mode.sdc
+  read_sdc $sdc_folder/ctb_top.$mode.sdc
   set_propagated_clock [all_clocks]
 
   # Parasitics must cover every loaded net; a net left unannotated would be timed without wires.
@@ -89,18 +92,67 @@ proc load_flat {mode corner} {
   return $unannotated
 }
 
+# ===========================================================================
+# Unclocked registers
+# ===========================================================================
+# A spare flop is an instance at a level's top, the top or a lane, named spare_*, with its clock pin
+# tied low and its outputs on no net until a metal-only change uses it. Its clock pin has no clock.
+proc spare_flop {pin} {
+  set path [split $pin /]
+  if {[lindex $path 0] in $::lanes} {
+    set path [lrange $path 1 end]
+  }
+  if {[llength $path] != 2 || ![regexp {^spare_\w*$} [lindex $path 0]]} {
+    return 0
+  }
+  set cell [get_cells -of_objects [get_pins $pin]]
+  foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if {$net ne "" && $net ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Register clock pins that no clock reaches: spare flops, then the others
+proc unclocked_registers {} {
+  set spares {}
+  set others {}
+  foreach error [sta::check_timing_cmd 0 0 0 1 0 0 0] {
+    foreach pin [lrange $error 1 end] {
+      if {[spare_flop $pin]} {
+        lappend spares $pin
+      } else {
+        lappend others $pin
+      }
+    }
+  }
+  return [list $spares $others]
+}
+
 # Clock arrival at every register and SRAM clock pin, midway between early and late, for the
-# clock skew check. Clock gates are no sinks.
+# clock skew check. Clock gates are no sinks. The spare flops are counted, and any other register
+# clock pin that no clock reaches is listed.
 proc write_clock_arrivals {file corner} {
   global tech
   set output [open $file w]
+  lassign [unclocked_registers] spares others
+  puts $output [list spare [llength $spares]]
+  set unclocked {}
+  foreach pin [concat $spares $others] {
+    dict set unclocked $pin 1
+  }
+  foreach pin $others {
+    puts $output [list unclocked $pin]
+  }
   foreach clock [all_clocks] {
     puts $output [list period [get_full_name $clock] [get_property $clock period]]
   }
   set pins {}
   foreach pin [all_registers -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $cell] || $cell in $tech(macros)} continue
+    if {[string match ICG* $cell] || $cell in $tech(macros) || [dict exists $unclocked [get_full_name $pin]]} continue
     lappend pins register $pin
   }
   foreach master $tech(macros) {
@@ -139,6 +191,10 @@ proc time_one {mode corner} {
 
   set setup [worst_slack -max]
   set hold  [worst_slack -min]
+  lassign [unclocked_registers] spares others
+  foreach pin [lrange $others 0 19] {
+    puts "unclocked register clock pin $pin"
+  }
   set through 0
   if {$mode eq "func"} {
     set through [llength [find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] -unconstrained \
@@ -154,6 +210,7 @@ proc time_one {mode corner} {
   }
   set output [open $prefix.figures w]
   puts $output [list setup_ps $setup hold_ps $hold through $through unannotated $unannotated \
+                 unclocked [llength $others] spare_flops [llength $spares] \
                  setup_path [worst_path max] hold_path [worst_path min]]
   close $output
 }
@@ -178,7 +235,7 @@ proc stage_report_figure {level key} {
 }
 
 proc time_all {} {
-  global modes corners folder stage
+  global modes corners folder stage spare_note
   file mkdir $folder
 
   # The four sessions run side by side, one thread each; closing a pipe waits for its session
@@ -186,7 +243,8 @@ proc time_all {} {
     foreach corner $corners {
       file delete $folder/$mode.$corner.figures
       set session($mode.$corner) [open "|env FLAT_TIMING_MODE=$mode FLAT_TIMING_CORNER=$corner CHECK_STAGE=$stage \
-        CHECK_OUT=$folder CHECK_BUILD=$::build sta -no_init -no_splash -exit [info script] >& $folder/$mode.$corner.log" w]
+        CHECK_OUT=$folder CHECK_BUILD=$::build CHECK_SDC=$::sdc_folder sta -no_init -no_splash -exit [info script] \
+        >& $folder/$mode.$corner.log" w]
     }
   }
   set failed {}
@@ -207,7 +265,10 @@ proc time_all {} {
   set passed 1
   set worst_setup 1e9
   set worst_hold 1e9
-  set line [format "%-6s %-6s %12s %12s %16s %12s" mode corner setup_ps hold_ps input_to_output unannotated]
+  set most_unclocked 0
+  set spares_left_out 0
+  set line [format "%-6s %-6s %12s %12s %16s %12s %10s" mode corner setup_ps hold_ps input_to_output unannotated \
+              unclocked]
   puts $line
   puts $report "Flat timing of ctb_top with the four lanes, stage $stage\n\n$line"
   foreach mode $modes {
@@ -218,16 +279,19 @@ proc time_all {} {
       if {![dict exists $figures setup_path] || ![dict exists $figures hold_path]} {
         error "$mode $corner gave no worst paths"
       }
-      foreach key {setup_ps hold_ps through unannotated} {
+      foreach key {setup_ps hold_ps through unannotated unclocked spare_flops} {
         if {![dict exists $figures $key] || ![string is double -strict [dict get $figures $key]]} {
           error "$mode $corner gave no $key"
         }
       }
       dict with figures {
-        set line [format "%-6s %-6s %12.1f %12.1f %16d %12d" $mode $corner $setup_ps $hold_ps $through $unannotated]
-        if {$setup_ps < 0 || $hold_ps < 0 || $through > 0 || $unannotated > 0} {
+        set line [format "%-6s %-6s %12.1f %12.1f %16d %12d %10d" $mode $corner $setup_ps $hold_ps $through \
+                    $unannotated $unclocked]
+        if {$setup_ps < 0 || $hold_ps < 0 || $through > 0 || $unannotated > 0 || $unclocked > 0} {
           set passed 0
         }
+        set most_unclocked  [expr {max($most_unclocked, $unclocked)}]
+        set spares_left_out [expr {max($spares_left_out, $spare_flops)}]
         set worst_setup [expr {min($worst_setup, $setup_ps)}]
         set worst_hold  [expr {min($worst_hold, $hold_ps)}]
       }
@@ -236,6 +300,9 @@ proc time_all {} {
       lappend paths "$mode $corner setup: [dict get $figures setup_path]" "$mode $corner hold:  [dict get $figures hold_path]"
     }
   }
+  set line "note: $spares_left_out $spare_note"
+  puts $line
+  puts $report "\n$line"
   puts "\nWorst paths"
   puts $report "\nWorst paths\n"
   foreach line $paths {
@@ -253,7 +320,8 @@ proc time_all {} {
   }
   puts $report "\nWorst paths of each mode and corner: $folder/MODE.CORNER.setup.txt and .hold.txt"
   close $report
-  return [list $passed [format "setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold]]
+  return [list $passed [format "setup %.1f ps, hold %.1f ps, %d unclocked registers" $worst_setup $worst_hold \
+                          $most_unclocked]]
 }
 
 # ===========================================================================

@@ -18,6 +18,10 @@ MACRO_MODELS = ["tb/models/fakeram7_2048x39.sv", "tb/models/fakeregfile_128x64.s
 LANES = 4
 LANE_CHAINS = 2
 EXTRA_CYCLES = 64
+FLOP = re.compile(r"^(DFF|SDF)")
+SPARE = re.compile(r"^spare_\w*$")
+FLOP_OUTPUT = re.compile(r"\.(Q|QN)\s*\(\s*[^\s)]")
+SPARE_NOTE = "spare flops (spare_*) left out: on no chain, clock tied low until a metal-only change uses them"
 
 
 # ===========================================================================
@@ -67,6 +71,37 @@ def parse_chain(text):
         raise CheckError(f"chain '{text}' is not IN:OUT:LENGTH:INVERTED")
     return {"in": parts[0], "out": parts[1], "length": int(parts[2]), "inverted": parts[3] in ("1", "yes"),
             "clock": "", "origin": "given"}
+
+
+# ===========================================================================
+# Flops
+# ===========================================================================
+# Instances of each module as (master, name, connections), escaped names without their backslash
+def module_instances(netlists):
+    modules = {}
+    for path in netlists:
+        for name, body in re.findall(r"^module\s+(\S+)\s*\(.*?\);(.*?)^endmodule", open(path).read(), re.S | re.M):
+            found = re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", body, re.M | re.S)
+            modules[name] = [(master, instance.lstrip("\\"), pins) for master, instance, pins in found]
+    return modules
+
+
+# Flops of a module and of the modules it holds. A spare flop is an instance at a level's top named
+# spare_*, placed after the chains are stitched, with its clock and scan pins tied low and its
+# output on no net until a metal-only change uses it; it is counted apart.
+def count_flops(modules, module):
+    flops = 0
+    spares = 0
+    for master, name, pins in modules[module]:
+        if master in modules:
+            inner_flops, inner_spares = count_flops(modules, master)
+            flops += inner_flops
+            spares += inner_spares
+        elif FLOP.match(master) and SPARE.match(name) and not FLOP_OUTPUT.search(pins):
+            spares += 1
+        elif FLOP.match(master):
+            flops += 1
+    return flops, spares
 
 
 # ===========================================================================
@@ -161,9 +196,18 @@ def main():
         if arguments.level == "ctb_top":
             netlists.append(f"build/ctb_lane/{arguments.stage}.v")
         chains = level_chains(arguments.level, arguments.lane_report, arguments.top_report)
-    LIMIT[0] = f"0 mismatches in {len(chains)} chains"
+    LIMIT[0] = f"0 mismatches in {len(chains)} chains, no flop off them"
     for path in netlists + arguments.models:
         require_file(path, "netlist or model")
+
+    # Every flop but the spares on a chain
+    modules = module_instances(netlists)
+    if top not in modules:
+        raise CheckError(f"module {top} not found in {' '.join(netlists)}")
+    flops, spares = count_flops(modules, top)
+    members = sum(item["length"] for item in chains)
+    print(f"scan_shift: {flops} flops in the netlists, {members} on the chains")
+    print(f"note: {spares} {SPARE_NOTE}")
 
     os.makedirs(arguments.out, exist_ok=True)
     ports = top_ports(netlists, top)
@@ -203,9 +247,11 @@ def main():
         count = int(re.search(r"(\d+) mismatches", line).group(1))
         mismatches += count
         failed += count > 0
-    flops = sum(item["length"] for item in chains)
-    print(f"scan_shift: {len(chains)} chains, {flops} flops, shifted with scan_en and test_mode at 1")
-    return verdict(NAME, mismatches == 0, f"{failed} of {len(chains)} chains failed, {mismatches} mismatches", LIMIT[0])
+    print(f"scan_shift: {len(chains)} chains, {members} flops, shifted with scan_en and test_mode at 1")
+    off_chain = max(0, flops - members)
+    return verdict(NAME, mismatches == 0 and flops == members,
+                   f"{failed} of {len(chains)} chains failed, {mismatches} mismatches, {off_chain} flops on no chain",
+                   LIMIT[0])
 
 
 if __name__ == "__main__":

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # test_clock_report.py : flat clock skew and SRAM schedule check
 # ---------------------------------------------------------------------------
-from conftest import run, verdict
+from conftest import flat_design, require_built, run, verdict
 
 TCLSH = ["tclsh", "scripts/clock_report.tcl"]
 
@@ -25,10 +25,11 @@ GOOD = {
 }
 
 
-def write_arrivals(folder, arrivals, extra=""):
+def write_arrivals(folder, arrivals, extra="", spares="spare 0"):
     folder.mkdir(parents=True, exist_ok=True)
     for corner, rows in arrivals.items():
-        lines = ["period clk_core 1250.0", "period hclk 5000.0"]
+        lines = [spares] if spares else []
+        lines += ["period clk_core 1250.0", "period hclk 5000.0"]
         lines += [f"{corner} {clock} {kind} {{{pin}}} {time}" for clock, kind, pin, time in rows]
         (folder / f"arrivals.{corner}").write_text("\n".join(lines) + "\n" + extra)
 
@@ -50,6 +51,7 @@ def test_passes_within_skew_and_schedule(tmp_path):
     result = judge(tmp_path)
     state, figure = verdict(result, "clock_skew")
     assert state == "PASS" and figure.startswith("40.0 ps flat register skew of clk_core at SS"), result.stdout
+    assert "note: 0 spare flops (spare_*) left out" in result.stdout
     assert result.returncode == 0
 
 
@@ -77,4 +79,44 @@ def test_fails_on_unparsed_line(tmp_path):
     result = judge(tmp_path)
     assert verdict(result, "clock_skew") == ("FAIL", "n/a")
     assert "unparsed line" in result.stdout
+    assert result.returncode != 0
+
+
+def test_fails_on_unclocked_line(tmp_path):
+    write_arrivals(tmp_path, GOOD, extra="unclocked {u_regs.count$_DFF_P_/CLK}\n")
+    result = judge(tmp_path)
+    state, figure = verdict(result, "clock_skew")
+    assert state == "FAIL" and figure.endswith("; 2 unclocked: u_regs.count$_DFF_P_/CLK at SS, "
+                                               "u_regs.count$_DFF_P_/CLK at FF"), result.stdout
+    assert result.returncode != 0
+
+
+def test_fails_without_spare_count(tmp_path):
+    write_arrivals(tmp_path, GOOD, spares="")
+    result = judge(tmp_path)
+    assert verdict(result, "clock_skew") == ("FAIL", "n/a")
+    assert "no spare flop count" in result.stdout
+    assert result.returncode != 0
+
+
+# Both levels timed from their netlists, with a tied-low flop at the top and in each lane
+def measure(folder, flop_name):
+    require_built("build/tech/tech.tcl")
+    return run(TCLSH, flat_design(folder, flop_name))
+
+
+def test_passes_with_spare_flops(tmp_path):
+    result = measure(tmp_path, "spare_00_dff0")
+    assert verdict(result, "clock_skew")[0] == "PASS", result.stdout
+    assert "note: 5 spare flops (spare_*) left out: clock tied low until a metal-only change uses them" \
+        in result.stdout
+    assert result.returncode == 0
+
+
+def test_fails_on_unclocked_flop(tmp_path):
+    result = measure(tmp_path, "u_regs.spare_00_dff0")
+    state, figure = verdict(result, "clock_skew")
+    assert state == "FAIL" and figure.endswith("; 2 unclocked: u_regs.spare_00_dff0/CLK at SS, "
+                                               "u_regs.spare_00_dff0/CLK at FF"), result.stdout
+    assert "note: 4 spare flops" in result.stdout
     assert result.returncode != 0
