@@ -34,7 +34,9 @@ proc marker_nets {markers reach_um} {
   set nets {}
   foreach marker $markers {
     lassign $marker type sources box layer
-    foreach name $sources {
+    foreach source $sources {
+      # The router names a source net:NAME, inst:NAME or obs:NAME; only nets are routed again
+      if {![regexp {^net:(.+)$} $source -> name]} continue
       set net [$block findNet $name]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set nets $name $net
