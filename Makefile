@@ -23,6 +23,7 @@ LANE_VIEWS := $(B)/ctb_lane/views/ctb_lane.lef $(foreach corner,$(CORNERS),$(B)/
 run = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1 || { tail -40 $(2); echo "FAILED: see $(2)"; exit 1; }; }
 
 .PHONY: all tech synth floorplan place cts grt route eco final gds views views-handoff size-report pictures signoff ci-flow ci-check \
+        checks-final eco-plant \
         early clean-flow FORCE
 .SECONDARY:
 
@@ -233,10 +234,25 @@ views-handoff: $(B)/ctb_top/final.gds $(B)/ctb_lane/final.gds $(LANE_VIEWS)
 	ls -l $(HANDOFF)
 
 # ===========================================================================
+# ECO on planted misses
+# ===========================================================================
+# A copy of the lane's routed database with a setup and a hold miss planted (scripts/eco_plant.tcl),
+# then the ECO stage as make runs it, in a work folder of its own
+ECO_PLANT_SOURCE  ?= $(B)
+ECO_PLANT_WORK    ?= $(B)/eco_plant
+ECO_PLANT_THREADS ?=
+
+eco-plant: $(ECO_PLANT_SOURCE)/ctb_lane/route.odb scripts/eco_plant.tcl scripts/eco_plant.sh
+	rm -rf $(ECO_PLANT_WORK)
+	THREADS=$(ECO_PLANT_THREADS) scripts/eco_plant.sh $(ECO_PLANT_SOURCE) $(ECO_PLANT_WORK) ctb_lane
+
+# ===========================================================================
 # Sign-off
 # ===========================================================================
-# Every level from a clean build to GDS, sign-off of the lane and then the top, and the project's
-# own checks on the final databases. Every step runs; the target fails if any of them failed.
+# Every level from a clean build to GDS, the hand-off views and pictures, then sign-off: the lane's
+# recorded run first, since the top's levels check reads it; then the top's recorded run, the lane's
+# release run and the project's own checks side by side; then the top's release run and the base
+# digest. Every step runs; the target fails if any of them failed.
 SIGNOFF_RUN_JOBS := 6
 
 signoff:
@@ -244,15 +260,23 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) views-handoff pictures
 	failed=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) --record --out $(B)/signoff/$$level || failed=1; \
-	done; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) --release --out $(B)/signoff-release/$$level || failed=1; \
-	done; \
-	$(MAKE) -k checks CHECK_STAGE=final || failed=1; \
+	$(MAKE) signoff-record-ctb_lane || failed=1; \
+	$(MAKE) -k -j 3 signoff-record-ctb_top signoff-release-ctb_lane checks-final || failed=1; \
+	$(MAKE) signoff-release-ctb_top || failed=1; \
 	$(MAKE) check-base-digest || failed=1; \
 	exit $$failed
+
+signoff-record-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_JOBS) --record --out $(B)/signoff/$* > $(B)/signoff-record-$*.log 2>&1; \
+	  status=$$?; tail -3 $(B)/signoff-record-$*.log; exit $$status
+
+signoff-release-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_JOBS) --release --out $(B)/signoff-release/$* > $(B)/signoff-release-$*.log 2>&1; \
+	  status=$$?; tail -3 $(B)/signoff-release-$*.log; exit $$status
+
+checks-final:
+	$(MAKE) -k checks CHECK_STAGE=final > $(B)/checks-final.log 2>&1; \
+	  status=$$?; grep "^CHECK\|FAIL" $(B)/checks-final.log; exit $$status
 
 # ===========================================================================
 # Continuous integration

@@ -122,8 +122,10 @@ proc eco_route {} {
   detailed_route -droute_end_iter $route(end_iteration) -output_drc $out/reports/eco.drc.rpt -verbose 1
 }
 
-set rerouted [destroy_wires [dict values $touched]]
-puts "eco: $eco_cells new, resized or moved cells, $rerouted nets rerouted"
+# global_route -end_incremental has already dropped the wires of the nets it rerouted, so the count
+# is of the touched nets
+destroy_wires [dict values $touched]
+puts "eco: $eco_cells new, resized or moved cells, [dict size $touched] nets rerouted"
 set attempt 0
 while {[catch eco_route message]} {
   incr attempt
