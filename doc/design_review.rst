@@ -137,7 +137,44 @@ DR-19   A frame_start between the two       Medium    CTRL.COMMIT: a frame_start
         snapshot for a whole image                    section 6.4)
 ======  ==================================  ========  ==================================  ===========================  ======
 
-3. State at release 1.0
+3. Third review: spare cells and the metal-only base
+=====================================================
+
+The findings DR-20 to DR-24 concern the plan for release 1.1: spare cells in both levels, and a base
+on which release 1.2 makes a change in metal only. They are listed in the following table with the
+fix taken into the plan and the run or check that covers each (Perovskite-CTB runs, R13 and R15).
+
+======  ==================================  ========  ==================================  ===========================  ==========
+Tag     Failing case                        Severity  Fix                                 Covered by                   State
+======  ==================================  ========  ==================================  ===========================  ==========
+DR-20   Spare flops inserted before scan    High      Spares go in after scan stitching   Landing check and clock      closed
+        stitching stop the scan stage                 (specification, section 9.9,        skew check passing on the
+        (no clock behind a tie); after it             CTB-SP-02); the own checks leave    1.1 build (R15); the
+        each spare clock pin is an                    out spare_* flops with the reason   bad-input case of each in
+        unclocked endpoint and has no                 stated (CTB-SP-05)                  tests/checks
+        clock arrival
+DR-21   global_connect skips a dont_touch   High      Supply pins joined before           Sign-off's grid and LVS      closed
+        instance (ODB-0383): dont_touch               dont_touch is set; the flops are    checks and the landing
+        spares get no supply, so the                  never dont_touch; an ECO clears     supply check on 1.1 (R15)
+        supply check, the grid and LVS                dont_touch on the spares it uses
+        fail                                          (CTB-SP-03)
+DR-22   A uniform grid of weak spares       Medium    Non-xp mix; groups in proportion    Spare inventory of the 1.1   closed
+        cannot carry a change near the                to placed cells, at least 20 in     record (R15, check-spares)
+        arbiter: up to 44 gates against               the top's east third (CTB-SP-04)
+        one NAND4xp25 a group, whose
+        output reaches about 80 um
+DR-23   Counter saturation cannot be        Medium    The 1.2 change is a clear by        The bench run that checks    open until
+        tested: 0xFFFFFFFF needs 2^32                 register write, testable in an      the clear, at RTL and on     release 1.2
+        images, and the bench may not                 existing run (architecture plan,    the final netlists
+        reach inside the design                       section 10.2)
+DR-24   The metal-only proof is held to a   High      A base digest of each level at      Digest of 1.1 committed and  digest:
+        rebuild, not to the released                  1.1 (runs/base, make                matched by the release       closed;
+        masks: a drifting rebuild gives a             check-base-digest); clock nets      run's second build (R15);    ECO: open
+        different base, and the router                held as special nets during the     the 1.2 ECO's comparison     until 1.2
+        moves clock trunks                            1.2 ECO route                       and [frozen] base_layers
+======  ==================================  ========  ==================================  ===========================  ==========
+
+4. State at release 1.0
 =======================
 
 Every covering run of both tables passes on the RTL of commit a900867, which release 1.0 (commit

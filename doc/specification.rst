@@ -700,12 +700,12 @@ Rules (CTB-SP-02 to CTB-SP-05):
   the east third of its core, where the frame builders, the register file and the frame arbiter
   stand. The run record gives the inventory by unit region.
 - CTB-SP-05: a spare flop is an instance at a level's top (ctb_top, or ctb_lane in each lane copy)
-  whose name starts with spare_ and whose outputs are on no net. Its clock pin stays tied low until
+  whose name starts with ``spare_`` and whose outputs are on no net. Its clock pin stays tied low until
   a metal-only change uses it, so it has no clock arrival, stands on no scan chain and has no reset.
   The landing check leaves its clock pin out of the unclocked endpoints, the flat timing check out of
   the unclocked registers, the clock skew check out of the clock arrivals, the scan shift check out
   of the flops that the chains must hold, and the four-state reset check out of the registers that
-  need a reset. Each check reports the count in a note with this reason. A spare_ name below a
+  need a reset. Each check reports the count in a note with this reason. A ``spare_`` name below a
   level's top, or a spare flop whose output is on a net, is checked like every other flop, and each
   check fails on an unclocked flop that is not a spare (tests/checks).
 
@@ -868,7 +868,9 @@ make signoff. They are listed in the following table. Their results are recorded
 Check                     What it does
 ========================  =========================================================================
 Scan shift                Simulates the final netlists in shift mode and passes a pattern through
-                          each of the 16 chains, checking each chain's length and output
+                          each of the 16 chains, checking each chain's length and output, and fails
+                          when the flops of the netlists, spare flops left out, are more than the
+                          chains hold
 Reset, four-state         Simulates in Icarus, from unknown flop and memory states, the RTL and the
                           final netlist of each level, with the project's SRAM models and the kit's
                           cell models (LVT and SLVT cells as their RVT models); the top's four lane
@@ -886,7 +888,8 @@ Reset, four-state         Simulates in Icarus, from unknown flop and memory stat
                           other
 Flat timing               Reads both levels' final netlists and parasitics in OpenSTA, every lane
                           copy by its instance, in both modes at SS and FF, and fails on any path
-                          from an input port to an output port (IF-TM-01)
+                          from an input port to an output port (IF-TM-01) and on any register that
+                          no clock reaches, spare flops left out (section 9.9)
 Utilization               Computes the utilization of section 9.2 and the lane's fill of
                           section 9.3
 SLVT share                Counts SLVT cells against all cells of both levels at every stage from
@@ -908,6 +911,21 @@ Layer RC correlation      Compares placement and global-route wire estimates wit
                           extraction of the routed block: total wire capacitance within 5%, and
                           90% of nets over 20 um within 15%, for each level
 Stage margins             Compares each stage's setup slack with its margin of section 9.7
+Mutant proof              Proves with SymbiYosys that the lane's surviving sign-off mutant (output
+                          FIFO entry 2, struct bit 21, data bit 20, stuck at 0 on a pop) and its
+                          neighbour data bit 21 change no output under every input that the packer
+                          can drive, and that entry 3's data bits 39:0 always hold 0; both proofs
+                          fail with those bits of the packer's second word left free (make check-
+                          mutant-proof)
+Spare inventory           Lists each level's spare groups with their unit region, fails on a level
+                          without spares or with a group that lacks a cell of the mix, and counts
+                          the spares of each kind within 40 um of the top's image counters and
+                          read-data register (section 9.9)
+Base digest               Writes each level's base layers (die, core, pins, every instance with
+                          master, origin, orientation and status, fill and spares included) as a
+                          digest with its SHA-256, and compares a build's final databases with the
+                          release's committed digests (runs/base; make base-digest, make check-
+                          base-digest)
 Floorplan and scan        In CI, holds the placed design and the flow's settings to the
                           floorplan and scan targets: utilization, keep-outs, pin sides, macro
                           orientation, chains and routing layers
