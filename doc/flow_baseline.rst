@@ -40,15 +40,17 @@ Synthesis timing   flow/synth_report.tcl           reports                 Netli
 Floorplan          flow/floorplan.tcl and the      floorplan.odb           Fixed outline, macros, pins, taps, scan
                    level's floorplan, pins and                             flop swap, power grid
                    pdn scripts
-Placement          flow/place.tcl, flow/scan.tcl   place.odb               Placement, chains stitched by location,
-                                                                           design and setup repair, SLVT cap
+Placement          flow/place.tcl, flow/scan.tcl,  place.odb               Placement, chains stitched by location,
+                   flow/spares.tcl                                         design repair, spare-cell groups, setup
+                                                                           repair, SLVT cap, mirroring
 Clock tree         flow/cts.tcl (lane),            cts.odb                 Trees, SRAM clock feeds, the top's lane
                    flow/cts_top.tcl (top),                                 trunk and its balancing to the lanes,
                    flow/cts_finish.tcl                                     SDC read again with the tree, setup and
                                                                            hold repair at SS and FF
 Global route       flow/grt.tcl                    grt.odb                 Route, repair on route estimates,
                                                                            antennas
-Detailed route     flow/drt.tcl                    route.odb, route.spef   Route, OpenRCX extraction, SDC read
+Detailed route     flow/drt.tcl,                   route.odb, route.spef   Route, repair of markers left by the
+                   flow/route_repair.tcl                                   router, OpenRCX extraction, SDC read
                                                                            after it
 ECO                flow/eco.tcl                    eco.odb                 Repair of what the extracted route
                                                                            misses, clock network kept as routed
@@ -657,7 +659,13 @@ Clock tree      SRAM and lane clock pins off the tree during the build and fed a
                 both levels
 Global route    Capacity kept free for the detailed router 0.15 on M2 and 0.25 on M3 to M7. 50 congestion
                 iterations. Antenna repair of 5 iterations at a 10% ratio margin. Hold margin 10 ps
-Detailed route  64 iterations at most. The stage fails on any DRC marker. SDC read after the extraction
+Placement, 1.1  Spare groups after scan stitching and tie repair, before detailed placement: 7 in the lane,
+                35 in the top, at least 20 of them in its east third (specification, section 9.9). Cells are
+                mirrored by mirror_cells (flow/open.tcl) in place, tree and global route stages, in name
+                order, in place of optimize_mirroring, which does not repeat (run R13)
+Detailed route  64 iterations at most. Markers left by the router get up to 3 rounds of rip-up and reroute,
+                the first on the markers' nets, the later ones also on nets within 2 um (run R13); the stage
+                fails on any marker left after them. SDC read after the extraction
 ECO             Repair to the detailed route margin and the hold margin, clock nets and their drivers
                 untouched, only changed nets routed again. SDC read after the route's extraction
 Final           Fill in all three Vt flavours, extraction for SS, TT and FF. SDC read after the extraction
