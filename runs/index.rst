@@ -12,7 +12,10 @@ worst hold slack at FF, global-route overflow, DRC markers and standard-cell are
 lane blocks aside). A dash marks a figure the run did not produce. Run R09 ran with an uncommitted change
 to the layer values, which its record gives in full. Runs R10 and R11 ran on copies of R08's databases:
 R10's rows are the top's tree and global route on R08's placement (variant B of its record), and R11
-measured estimates only. Run R12 is release 1.0.
+measured estimates only. Run R12 is release 1.0. Run R13 rebuilt release 1.0's lane twice and found
+the step that does not repeat; its rows are build A, which repeated the failed rebuild. Run R14 ran on
+a copy of R12's routed lane with planted misses. Run R15 is the first build of the release 1.1 flow
+(build A of its record).
 
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================
 Run    Commit    Level     Stage       WNS (ps)    TNS (ps)   Hold      Overflow  DRC    Area       Record
@@ -56,4 +59,17 @@ R12    bc8fec6   ctb_top   cts         +52.6       0          +6.6      \-      
 R12    bc8fec6   ctb_top   grt         +46.7       0          +10.0     0         \-     5,007.3    r12_release.rst
 R12    bc8fec6   ctb_top   route       +86.2       0          +5.6      0         0      5,007.3    r12_release.rst
 R12    bc8fec6   ctb_top   sign-off    +84.5       0          +5.6      0         0      4,919.1    r12_release.rst
+R13    e552f26   ctb_lane  grt         +65.9       0          \-        0         \-     \-         r13_rebuild.rst
+R13    e552f26   ctb_lane  route       +49.3       0          \-        0         1      \-         r13_rebuild.rst
+R14    e552f26   ctb_lane  eco         +50.9       0          +9.6      \-        0      \-         r14_eco_plant.rst
+R15    f036d65   ctb_lane  placement   +197.7      0          +3.6      \-        \-     1,037.8    r15_first_build_1_1.rst
+R15    f036d65   ctb_lane  cts         +51.3       0          +9.4      \-        \-     1,115.5    r15_first_build_1_1.rst
+R15    f036d65   ctb_lane  grt         +60.8       0          +9.4      0         \-     1,118.1    r15_first_build_1_1.rst
+R15    f036d65   ctb_lane  route       +43.2       0          +7.2      0         0      1,118.1    r15_first_build_1_1.rst
+R15    f036d65   ctb_lane  sign-off    +43.2       0          +7.2      0         0      1,080.4    r15_first_build_1_1.rst
+R15    f036d65   ctb_top   placement   +121.7      0          -17.0     \-        \-     4,636.0    r15_first_build_1_1.rst
+R15    f036d65   ctb_top   cts         +53.9       0          +7.2      \-        \-     5,060.5    r15_first_build_1_1.rst
+R15    f036d65   ctb_top   grt         +44.1       0          +6.7      0         \-     5,094.1    r15_first_build_1_1.rst
+R15    f036d65   ctb_top   route       +59.4       0          -4.9      0         0      5,094.1    r15_first_build_1_1.rst
+R15    f036d65   ctb_top   eco         \-          \-         \-        \-        333    \-         r15_first_build_1_1.rst
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================

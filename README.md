@@ -14,34 +14,56 @@ final database: the four lane blocks along the north edge, the two frame queues 
 and the top's units in the south channel, each standard cell coloured by its unit, fill and taps
 left out.
 
+![ctb_top of run R15 after detailed route, spare cells in black](runs/route_ctb_top.png)
+
+The second picture is the top of run R15 (build A, commit 7fa61fa brought to f036d65) after detailed
+route, drawn the same way: its 35 spare groups are the short black marks, 25 of them in the east third.
+runs/final_ctb_lane.png is the lane of the same build, final, with its 7 groups.
+
 ## State
 
-**Release 1.0 is run R12, and it is not fully signed off: the layer RC share target is missed.**
-Run R12 rebuilt both levels with `make signoff` from a clean clone of commit bc8fec6 and an empty
-build folder; its sign-off and release runs ran at commit b8b031a on that build, which differs only
-in the hand-off SDC check. Both levels give **SIGNOFF PASS** (`ctb_lane` 27 checks, `ctb_top` 29, recorded in
-runs/signoff.csv), `signoff run --release` passes at both levels (28 and 30 checks), and every project check
-passes except layer RC. The layer RC target (90% of nets over 20 um within 15% of extraction) was
-missed by three different attempts (runs R08, R09, R11) and stands in signoff/pending with its best
-figures and cause; its 5% total is met. make signoff stopped once, at the hand-off SDC check, which
-took '$' in register names for a Tcl variable (corrected in b8b031a, no flow input changed); the
-rest of its recipe ran by hand on the same build (runs/r12_release.rst).
+**Release 1.0 (run R12, commit e552f26) is the last signed-off release. Release 1.1 is not released:
+its top level does not close yet.** This commit carries the flow of release 1.1: spare-cell groups in
+both levels (specification, section 9.9), a flow that repeats build for build, repair of DRC markers
+left by the detailed router, Liberty views whose clock tree paths are the registers' insertion delay,
+the four-state reset check on the final netlists, the lane's surviving mutant proven equivalent, the
+ECO stage shown repairing planted misses, and a base-layer digest with its check. Run R15 built both
+levels with it three times from clean clones. The lane closes: every stage met its margin (detailed
+route +43.2 ps setup, +7.2 ps hold), its sign-off passed 27 checks and failed only the record check,
+whose row is still R12's, and all its databases, GDS and views were equal in every build; its base
+digest is committed in runs/base. The top stopped in its ECO stage: detailed route left one hold miss
+of -4.9 ps at FF (scan_in[8] to the head of chain 8), the ECO inserted 146 hold buffers, and its
+reroute ended with 333 DRC markers between gated clocks' root nets and the rails
+(runs/r15_first_build_1_1.rst). Its databases were equal in two builds up to detailed route. The
+release run, `make signoff` unattended from a clean clone of the release commit, has not been made.
 
-Closed in this release: flat clock skew (56.2 ps at SS, 4.5% of the period; R08 re-measured 83.8 ps),
-with the SRAMs held to a stated schedule; the clock wire estimate within 6% of extraction; the fixed
-outline and die-area goal; timing exceptions narrowed to synchronisers and proven handshake data;
-stand-alone hand-off SDC checked in OpenSTA. Open: the layer RC share; one lane mutant survives
-(output FIFO entry 2, data bit 21 stuck at 0 on a pop, 29 of 30 caught, bar 85%) and needs a better
-test; the top's Liberty views give clk_core a max_clock_tree_path below its min_clock_tree_path
-(152.5 against 289.2 ps at SS), which is not explained, so the integration notes give the insertion
-delay from the flat timing instead; the four-state reset check simulates the RTL, not the netlists;
-figures resting on the SRAMs' typical-only views or the lane's abstract are estimates. make checks
-failed once on the crossing proof's guard for its damaged copies, which looked for the build folder's
-link path in the proof's log (corrected in 7ef620f; the three damaged copies then were rejected as
-expected on the same build).
+Release 1.0 did not rebuild unattended at its commit. `make signoff` from a clean clone of e552f26
+with an empty build folder stopped 28 minutes in at the lane's detailed route with one DRC marker.
+Run R13 found the cause (runs/r13_rebuild.rst): optimize_mirroring, run in the tree stage, does not
+repeat. Six runs of the tree stage alone from one placed database gave four different databases
+(2,723 to 2,725 cells mirrored); a rebuild that mirrored one more flop reached global route at +65.9
+instead of +69.8 ps, and detailed route ended with that marker (a Short on M4 between net279 and a pin
+of the register file). The flow now mirrors cells by its own procedure in name order, and the route
+stage's repair took that marker away in one round. R12's databases were not kept, so release 1.0 can
+be rebuilt only approximately (section "Release history").
 
-The table gives each target of the requirements against the figure that run R12 measured (records
-in runs/, table in runs/index.rst, sign-off figures in runs/signoff.csv).
+Closed since release 1.0: the top Liberty views' clock tree paths (max below min in R12; now the
+registers' earliest and latest arrival, within 3.4 ps of the clock check at SS, TT and FF on R12's
+databases, integration notes section 2.3); the lane's surviving mutant, proven equivalent under every
+input the packer can drive (`make check-mutant-proof`), so no test can kill it; the four-state reset
+check on both final netlists (R12's: 0 registers unknown); the ECO stage on planted misses (run R14:
+-58.7 ps setup and -12.4 ps hold repaired to +50.9 and +9.6 ps, 0 markers); the cause of the lane's
+setup fall from +89.5 to +52.7 ps (a hold buffer and an RVT gate on cw_ready to the output FIFO's
+clock gates, decided by placement; R15 record, section 5).
+
+Open: the top's route-stage hold on port paths into late-clocked chain heads, and an ECO reroute that
+keeps the clock wires, which together stop the top; the release run of 1.1 and the top's base digest;
+the layer RC share (pending; R15: 55.6% to 76.1% against 90%, totals within 2.0%); one-sided estimates where the SRAMs have typical-only
+views.
+
+The table gives each target of the requirements against the figures of release 1.0 (run R12), with
+run R15's where the 1.1 flow has measured them (records in runs/, table in runs/index.rst, sign-off
+figures in runs/signoff.csv).
 
 | Target | Requirement | Measured (R12) | Source | State |
 | --- | --- | --- | --- | --- |
@@ -53,16 +75,23 @@ in runs/, table in runs/index.rst, sign-off figures in runs/signoff.csv).
 | Modes | func, and scan shift at 100 MHz | both levels: setup and hold pass in both modes at SS, TT and FF | sign-off | met |
 | Full scan and clock gating | all flops on 16 chains | 1,123 flops on 2 chains in each lane, 7,408 at the top on 8; shift simulation through all 16 chains of the final netlists, 0 mismatches | scan check | met |
 | Port budgets | sensors 550 ps, gPTP 500 ps, MAC 600 ps, AHB-Lite 2.0 ns | at the registers' mean clock arrival; port skew 27.4 ps (top), 30.7 ps (lane) | sign-off | met |
-| SLVT share | at most 28% of cells | 2.4% flat, 2.8% at the top | SLVT check | met |
-| Utilization | 52%, 1.1 times as wide as tall | 51.9% flat (band 51.5% to 53.0%); die 255.2 by 232.2 um, 59,257 um2 (goal 58,400 to 59,600); lane box 66.9% (limit 70%) | utilization check, sign-off goals | met |
+| SLVT share | at most 28% of cells | 2.4% flat, 2.8% at the top; R15 (routed): 2.3% flat, 2.7% at the top | SLVT check | met |
+| Utilization | 52%, 1.1 times as wide as tall | 51.9% flat (band 51.5% to 53.0%); die 255.2 by 232.2 um, 59,257 um2 (goal 58,400 to 59,600); lane box 66.9% (limit 70%); R15 with spares (routed): 52.2% flat, lane box 67.2% | utilization check, sign-off goals | met |
 | Pin edges | sensors west, MAC east; AHB-Lite, time and scan south | all pins on their edges | floorplan check in CI | met |
 | Signal layers | M1 to M7 | lane M2 to M5; top M2 to M7 | flow settings, sign-off routing | met |
 | Static IR drop | 2% per rail (0.6% lane, 1.4% top) | lane 0.468%; top 0.371% (VDD), 0.425% (VSS) | sign-off | met (estimate: SRAM power from the requirement) |
-| Layer RC | wire capacitance within 5%, 90% of nets over 20 um within 15% | totals +1.3% to +2.4% (met); share: lane 77.0% (placement), 61.6% (global route), top 64.0%, 55.8%; best of three attempts 85.4%, 83.6%, 81.6%, 76.7% (R11) | layer RC check | **missed**, pending |
-| Stage margins | synthesis 190, floorplan 150, placement 75, CTS 50, global route 25, detailed route 10 ps | lane +383.0, +371.1, +198.0, +59.7, +69.8, +55.0; top +315.2, +315.2, +120.5, +52.6, +46.7, +86.2 | stage reports | met |
+| Layer RC | wire capacitance within 5%, 90% of nets over 20 um within 15% | totals +1.3% to +2.4% (met); share: lane 77.0% (placement), 61.6% (global route), top 64.0%, 55.8%; best of three attempts 85.4%, 83.6%, 81.6%, 76.7% (R11); R15: lane 76.1%, 55.6%, top 65.1%, 57.1% | layer RC check | **missed**, pending |
+| Stage margins | synthesis 190, floorplan 150, placement 75, CTS 50, global route 25, detailed route 10 ps | lane +383.0, +371.1, +198.0, +59.7, +69.8, +55.0; top +315.2, +315.2, +120.5, +52.6, +46.7, +86.2; R15: lane +383.0, +371.1, +197.7, +51.3, +60.8, +43.2; top +318.2, +318.2, +121.7, +53.9, +44.1, +59.4 (hold -4.9 ps at FF, ECO stopped) | stage reports | met in R12; R15's top not closed |
 | Flat clock skew (own target) | registers of both levels within 5% of the period, SRAMs on schedule | 56.2 ps at SS, 34.1 ps at FF; every SRAM on schedule | clock skew check | met |
 | Cells | about 50,000 | 56,167 after synthesis of the frozen RTL (lane 7,261 four times, top 27,123) | sign-off size | 12% over the estimate |
-| Sign-off | SIGNOFF PASS at every level | lane PASS (27), top PASS (29) | sign-off | met |
+| Sign-off | SIGNOFF PASS at every level | lane PASS (27), top PASS (29); R15: lane 27 passed, record check failed against R12's row (cell area +2.1% with the spares), top not run | sign-off | met in R12 |
+
+## Release history
+
+| Release | Commit | What changed | Signed off | How to rebuild |
+| --- | --- | --- | --- | --- |
+| 1.0 | e552f26 (built at bc8fec6, run R12) | First release: both levels at 800 MHz, hand-off views and notes | yes, SIGNOFF PASS at both levels, layer RC share pending | `git checkout e552f26`, link build/ to an empty folder, `make signoff`. It does not repeat exactly: optimize_mirroring in the tree stage varies from run to run, so a rebuild differs from R12's databases and may stop at the route stage on a marker (run R13); R12's databases were not kept |
+| 1.1 | not released | Spare cells in both levels, mirror_cells in place of optimize_mirroring, marker repair, Liberty clock tree paths from the registers, reset check on the netlists, mutant proof, ECO shown on planted misses, base digest | no: the top does not close (run R15) | when released: clone its commit, link build/ to an empty folder, `make signoff`, which ends by comparing both final databases with runs/base |
 
 ## Tools
 
@@ -80,7 +109,7 @@ checks (lock, design, bench, coverage and mutants) at both levels, the flow thro
 levels with its landing checks and `signoff run --early` on each placed database (the top placed on
 the placed lane's views, so its figures there are estimates), the project's own checks on
 deliberately bad inputs, and the floorplan and scan target check. It took 15 min 48 s on commit
-bc8fec6.
+bc8fec6, and 25 min 46 s on commit ba0d281 on a machine running three flow builds beside it.
 
 ## Layout of the repository
 
@@ -91,12 +120,12 @@ bc8fec6.
 | model/ | Python reference model, decoder and case generator |
 | tests/ | Model tests, generated bench cases, tests of the own checks |
 | constraints/ | SDC per level and mode |
-| formal/ | Proof of the handshake data across clk_core and hclk |
+| formal/ | Proof of the handshake data across clk_core and hclk, and of the lane mutant's equivalence |
 | flow/ | Technology set-up and one script per flow stage |
 | scripts/ | The project's own checks beside sign-off |
 | signoff/ | Sign-off configurations, the specification's limits, and the pending misses |
 | doc/ | Specification, interface description, integration notes, flow baseline, design review |
-| runs/ | Run table, run records, pictures and report excerpts |
+| runs/ | Run table, run records, pictures, report excerpts, and the base digests (runs/base, written by scripts/base_digest.py) |
 
 ## Make targets
 
@@ -104,9 +133,13 @@ bc8fec6.
 | --- | --- |
 | `make place` | Synthesis, floorplan and placement of both levels |
 | `make gds` | Both levels to GDS |
-| `make signoff` | From a clean build folder: every level to GDS, the hand-off views, the pictures, the sign-off runs of both levels and the project's own checks |
+| `make signoff` | From a clean build folder: every level to GDS, the hand-off views, the pictures, the sign-off runs of both levels (recorded, then with the release bars), the project's own checks and the base digest comparison |
 | `make views-handoff` | The hand-off views of the top: GDS, LEF, Liberty at SS, TT and FF, netlists and SPEF of both levels per corner, stand-alone SDC per mode and corner with its check |
 | `make pictures` | runs/final_ctb_top.png and runs/final_ctb_lane.png |
 | `make ci` | The landing checks |
 | `make checks CHECK_STAGE=final` | The project's own checks on the final levels |
 | `make size-report` | The sizing that gave the top's fixed outline |
+| `make base-digest` | Writes runs/base/LEVEL.base.gz from both final databases (at a release) |
+| `make check-base-digest` | Compares both final databases with runs/base |
+| `make check-mutant-proof` | Proves the lane's surviving sign-off mutant equivalent, and fails its two bad cases |
+| `make eco-plant ECO_PLANT_SOURCE=BUILD` | Plants a setup and a hold miss in a copy of the lane's routed database and runs the ECO stage on it |
