@@ -84,8 +84,9 @@ The top's digest is not written, since no build has a final top.
 3. The top's ECO stage
 ======================
 
-Extracted hold at FF after detailed route was -4.9 ps on one endpoint (the next was +5.8 ps): scan_in[8] to the scan input of
-g_stream[1].u_frame_builder.u_events.entries[1][17], the first flop of chain 8: the port's input delay
+Extracted hold at FF after detailed route was -4.9 ps on one endpoint (the next was +5.8 ps):
+scan_in[8] to the scan input of g_stream[1].u_frame_builder.u_events.entries[1][17], the first flop
+of chain 8: the port's input delay
 counts from the reference register (222.8 ps), and the flop is clocked at 252.8 ps. At global route the
 estimate of the same paths had left hold at +6.7 ps worst. The ECO stage found 147 endpoints under the
 10 ps margin and inserted 146 hold buffers; its reroute then ran the detailed router over the whole
@@ -112,10 +113,24 @@ stopped with "no signal net in the 333 markers", since it did not read the route
 (corrected in ba0d281, run R13). Whether rip-up and reroute of those clock nets removes the markers
 was not run: one round is a full detailed route of the top, about 50 minutes.
 
-Open for the top, in the order they are to be taken: the route stage's hold at FF (the hold margin at
-global route does not cover the estimate's error on port paths into late-clocked chain heads), and an
-ECO reroute that holds the clock wires, as the plan for release 1.2 already requires (design review,
-DR-24). Until then a hold miss after detailed route ends the top's build.
+The global-route stage is where the margin was lost. In R12 its hold repair found 453 endpoints under
+the 10 ps margin and inserted 453 buffers, ending at +10.0 ps. In R15 it found 457, inserted 1 and
+stopped with RSZ-0064 (unable to repair all hold checks within margin), ending at +6.7 ps; the worst
+endpoint at its start was g_stream[1].u_frame_builder.header[186] (scan input). The tree stage's hold
+repair worked as before (1,769 buffers). A trial on a copy of build A's tree-stage database, outside
+the flow, lowered the minimum input delay of the top's data ports by 15 ps for a second hold repair at
+global route: it found 200 endpoints and inserted no buffer (RSZ-0064 again), so the trial was stopped
+before detailed route. The same repair, rerun with -verbose on a copy of build A's tree-stage
+database, inserted 133 buffers in its first pass and brought the worst hold slack from -3.7 to
++6.7 ps, then stayed at +6.7 ps on g_stream[1].u_frame_builder.header[205] (scan input, driven by
+u_regs.g_stream[0].g_slot[0].u_slot.d[71], whose output has a second load), and ended with 1 buffer
+in the database and RSZ-0064: the repair undid its passes, but for one buffer, when one endpoint stayed under the
+margin. Why that endpoint cannot take a buffer (the driver's other load, the 25 ps setup margin of the
+repair) was not settled.
+
+Open for the top, in the order they are to be taken: the global-route stage's hold repair (above),
+then the route stage's hold at FF, and an ECO reroute that holds the clock wires, as the plan for
+release 1.2 already requires (design review, DR-24). Until then a hold miss after detailed route ends the top's build.
 
 4. Spares
 =========

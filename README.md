@@ -56,8 +56,9 @@ check on both final netlists (R12's: 0 registers unknown); the ECO stage on plan
 setup fall from +89.5 to +52.7 ps (a hold buffer and an RVT gate on cw_ready to the output FIFO's
 clock gates, decided by placement; R15 record, section 5).
 
-Open: the top's route-stage hold on port paths into late-clocked chain heads, and an ECO reroute that
-keeps the clock wires, which together stop the top; the release run of 1.1 and the top's base digest;
+Open: the top's global-route hold repair, which in the 1.1 top inserts 1 buffer for 457 endpoints
+under its margin and stops (RSZ-0064; R12's inserted 453), and an ECO reroute that keeps the clock
+wires, which together stop the top; the release run of 1.1 and the top's base digest;
 the layer RC share (pending; R15: 55.6% to 76.1% against 90%, totals within 2.0%); one-sided estimates where the SRAMs have typical-only
 views.
 
@@ -109,7 +110,8 @@ checks (lock, design, bench, coverage and mutants) at both levels, the flow thro
 levels with its landing checks and `signoff run --early` on each placed database (the top placed on
 the placed lane's views, so its figures there are estimates), the project's own checks on
 deliberately bad inputs, and the floorplan and scan target check. It took 15 min 48 s on commit
-bc8fec6, and 25 min 46 s on commit ba0d281 on a machine running three flow builds beside it.
+bc8fec6, 25 min 46 s on commit ba0d281 on a machine running three flow builds beside it, and
+12 min 21 s on commit 1ba14cf beside one.
 
 ## Layout of the repository
 
