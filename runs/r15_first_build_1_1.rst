@@ -113,24 +113,25 @@ stopped with "no signal net in the 333 markers", since it did not read the route
 (corrected in ba0d281, run R13). Whether rip-up and reroute of those clock nets removes the markers
 was not run: one round is a full detailed route of the top, about 50 minutes.
 
-The global-route stage is where the margin was lost. In R12 its hold repair found 453 endpoints under
-the 10 ps margin and inserted 453 buffers, ending at +10.0 ps. In R15 it found 457, inserted 1 and
-stopped with RSZ-0064 (unable to repair all hold checks within margin), ending at +6.7 ps; the worst
-endpoint at its start was g_stream[1].u_frame_builder.header[186] (scan input). The tree stage's hold
-repair worked as before (1,769 buffers). A trial on a copy of build A's tree-stage database, outside
-the flow, lowered the minimum input delay of the top's data ports by 15 ps for a second hold repair at
-global route: it found 200 endpoints and inserted no buffer (RSZ-0064 again), so the trial was stopped
-before detailed route. The same repair, rerun with -verbose on a copy of build A's tree-stage
-database, inserted 133 buffers in its first pass and brought the worst hold slack from -3.7 to
-+6.7 ps, then stayed at +6.7 ps on g_stream[1].u_frame_builder.header[205] (scan input, driven by
-u_regs.g_stream[0].g_slot[0].u_slot.d[71], whose output has a second load), and ended with 1 buffer
-in the database and RSZ-0064: the repair undid its passes, but for one buffer, when one endpoint stayed under the
-margin. Why that endpoint cannot take a buffer (the driver's other load, the 25 ps setup margin of the
-repair) was not settled.
+The global-route stage left hold at +6.7 ps, under its 10 ps margin, on one endpoint:
+g_stream[1].u_frame_builder.header[205] (scan input, driven by
+u_regs.g_stream[0].g_slot[0].u_slot.d[71], whose output has a second load). Its hold repair found 457 endpoints under the margin and repaired all
+others (the stage added 461 cells to the tree stage's 30,868); it ends with RSZ-0064 for that one, and
+its closing line "Inserted 1 hold buffers" counts its last pass only, as a rerun with -verbose showed
+(133 buffers in the first pass alone). In R12 the same stage ended at +10.0 ps. The endpoint that
+missed at detailed route, scan_in[8] to the head of chain 8, was not under the margin at global route
+and got no buffer there: the port path lost at least 15 ps between the global-route estimate and the
+extraction.
 
-Open for the top, in the order they are to be taken: the global-route stage's hold repair (above),
-then the route stage's hold at FF, and an ECO reroute that holds the clock wires, as the plan for
-release 1.2 already requires (design review, DR-24). Until then a hold miss after detailed route ends the top's build.
+A trial on a copy of build A's tree-stage database, outside the flow, added two hold repairs to the
+global-route stage: one at a 6 ps margin, then one with the top's data ports' minimum input delay
+lowered by 15 ps (72 buffers inserted, port paths to at least 6 ps against the lowered delay). Its
+detailed route was still running when this record was written.
+
+Open for the top, in the order they are to be taken: hold on the top's port paths at the route stage
+(the trial above), and an ECO reroute that holds the clock wires, as the plan for release 1.2
+already requires (design review, DR-24). Until then a hold miss after detailed route ends the top's
+build.
 
 4. Spares
 =========
