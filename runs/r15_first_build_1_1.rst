@@ -125,11 +125,31 @@ extraction.
 
 A trial on a copy of build A's tree-stage database, outside the flow, added two hold repairs to the
 global-route stage: one at a 6 ps margin, then one with the top's data ports' minimum input delay
-lowered by 15 ps (72 buffers inserted, port paths to at least 6 ps against the lowered delay). Its
-detailed route was still running when this record was written.
+lowered by 15 ps (72 buffers inserted). Its detailed route gave +61.7 ps setup and the same miss,
+-4.6 ps on scan_in[8], which had taken no buffer. Timed on the trial's global-route database, that
+path reads +24.0 ps:
 
-Open for the top, in the order they are to be taken: hold on the top's port paths at the route stage
-(the trial above), and an ECO reroute that holds the clock wires, as the plan for release 1.2
+=====================================  ====================  ====================
+Part of the hold path at FF (ps)       Global-route          Extraction (route)
+                                       estimate
+=====================================  ====================  ====================
+Reference register (port delay)        232.1                 222.7
+Port buffer input2091 (BUFx2, LVT)     23.2                  16.8
+Wire to the chain head's scan input    35.4                  14.4
+Capture clock                          266.2                 252.4
+Library hold time                      -6.2                  -0.7
+Slack                                  +24.0                 -4.6
+=====================================  ====================  ====================
+
+The estimate puts 2.5 times the extracted delay on the long net from the south-edge port buffer to
+the head of chain 8 in the frame builder: the wire and the port buffer read 27.4 ps slower, and the
+slower slew lowers the flop's hold time by 5.5 ps; the two clocks give back 4.4 ps, which leaves the
+28.6 ps between +24.0 and -4.6 ps (0.1 ps at the port). No hold margin at global route that the flow
+could afford covers that. The next step is the chain head: stitch each chain to start
+at the flop nearest its scan_in port, or put the hold repair of port paths after the extraction.
+
+Open for the top, in the order they are to be taken: hold on the long port nets into the chain heads
+(above), and an ECO reroute that holds the clock wires, as the plan for release 1.2
 already requires (design review, DR-24). Until then a hold miss after detailed route ends the top's
 build.
 

@@ -56,9 +56,9 @@ check on both final netlists (R12's: 0 registers unknown); the ECO stage on plan
 setup fall from +89.5 to +52.7 ps (a hold buffer and an RVT gate on cw_ready to the output FIFO's
 clock gates, decided by placement; R15 record, section 5).
 
-Open: hold on the top's port paths, which lose at least 15 ps between the global-route estimate and the
-extraction (scan_in[8] ends at -4.9 ps), and an ECO reroute that keeps the clock wires, which together
-stop the top; the release run of 1.1 and the top's base digest;
+Open: hold on the long net from scan_in[8]'s port buffer to the head of chain 8, which the
+global-route estimate reads 28.6 ps more favourably than the extraction (+24.0 against -4.9 ps), and
+an ECO reroute that keeps the clock wires, which together stop the top; the release run of 1.1 and the top's base digest;
 the layer RC share (pending; R15: 55.6% to 76.1% against 90%, totals within 2.0%); one-sided estimates where the SRAMs have typical-only
 views.
 
