@@ -179,7 +179,9 @@ Register file read data (xfer_rdata)   16    16     16    8      8     8     8  
 On the routed levels, utilization is 52.2% flat (band 51.5% to 53.0%), the lane box 67.2% (limit 70%)
 and SLVT 2.3% flat (runs/r15_checks_route.txt). The lane's sign-off run on build A passed 27 checks and
 failed only its record check, whose cell area (1,080.4 um2) is 2.1% above R12's row (runs/r15_lane_signoff.txt):
-the spares and the rebuilt tree, as a --record run would write. Its mutants check still names the
+the spares and the rebuilt tree. Run again with --record in a scratch clone, on the same database,
+it gave SIGNOFF PASS with 27 checks (that run's runs/signoff.csv is not committed: the table still
+holds release 1.0's rows until the 1.1 release run renews it). Its mutants check still names the
 survivor that the project's mutant proof shows equivalent (specification, section 11.4).
 
 5. Lane setup, R08 to R12

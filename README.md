@@ -29,8 +29,8 @@ left by the detailed router, Liberty views whose clock tree paths are the regist
 the four-state reset check on the final netlists, the lane's surviving mutant proven equivalent, the
 ECO stage shown repairing planted misses, and a base-layer digest with its check. Run R15 built both
 levels with it three times from clean clones. The lane closes: every stage met its margin (detailed
-route +43.2 ps setup, +7.2 ps hold), its sign-off passed 27 checks and failed only the record check,
-whose row is still R12's, and all its databases, GDS and views were equal in every build; its base
+route +43.2 ps setup, +7.2 ps hold), its sign-off passed 27 checks (SIGNOFF PASS when run with --record;
+against R12's row the record check fails), and all its databases, GDS and views were equal in every build; its base
 digest is committed in runs/base. The top stopped in its ECO stage: detailed route left one hold miss
 of -4.9 ps at FF (scan_in[8] to the head of chain 8), the ECO inserted 146 hold buffers, and its
 reroute ended with 333 DRC markers between gated clocks' root nets and the rails
