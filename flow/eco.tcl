@@ -117,9 +117,18 @@ proc destroy_wires {nets} {
   return $count
 }
 
+# The router's error gives only its id to catch; the pin is named in the logged text, which is taken
+# in as the route runs and handed back with the error
 proc eco_route {} {
   global route out
-  detailed_route -droute_end_iter $route(end_iteration) -output_drc $out/reports/eco.drc.rpt -verbose 1
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -droute_end_iter $route(end_iteration) -output_drc $out/reports/eco.drc.rpt -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "$message: [lindex [lsearch -all -inline [split $log "\n"] {*ERROR*}] end]"
+  }
 }
 
 # global_route -end_incremental has already dropped the wires of the nets it rerouted, so the count
