@@ -636,6 +636,17 @@ and 453 at the top. Detailed route then lost 1.2 ps in the lane and 4.4 ps at th
 inserted 1,712 hold buffers against 3,818 in R08, and its cell area after the tree was 4,974.3 um2
 against 5,140.5 um2 (R12, R08).
 
+The top's input ports are the exception to the margin. In run R15 the global-route estimate read the
+net from scan_in[8]'s buffer on the south edge to the head of chain 8 at 35.4 ps against 14.4 ps
+extracted; the path stood at +20.8 ps at global route and -4.9 ps after detailed route, and the
+other scan ports lost 4 to 15 ps over the same step, data ports up to 10 ps. No margin for every
+path covers 26 ps. Global route therefore repairs hold a second time at the top with the early delay
+of the input ports' nets, and of their buffers' output nets, at 0.4 of the estimate (the extracted
+share of that net), then reads the SDC again. In run R16 (R15's tree-stage database, flow of
+8f3a5bf) that repair found 38 endpoints under the margin and added 34 cells; the same path then read
++32.0 ps at global route and +6.6 ps after detailed route, where the worst hold was +5.1 ps, on a
+scan path between two top registers, and the ECO stage had nothing to repair.
+
 9. Settings by stage
 ====================
 

@@ -651,7 +651,9 @@ than it needs alone, because its paths read a few ps worse when timed flat insid
 kept 15 ps while the tree stage's clock wire estimate was 10 to 12% above extraction (run R08). With
 the clock wires set from extraction (section 9.5), 15 ps took 1,512 more hold buffers than 10 ps for
 the same hold at global route (run R10), so the top keeps 10 ps and the ECO stage repairs what the
-extracted route still misses.
+extracted route still misses. The top's input port nets are long and their route estimate reads
+slow against extraction (2.5 times on one scan port's net in run R15), so global route repairs the
+top's hold once more with those nets' early delay at 0.4 of the estimate (flow baseline, section 8).
 
 The ECO stage repairs what the extracted route still misses, on the routed database. It leaves the
 clock network as routed: clock nets and the cells that drive them are marked dont_touch, and
