@@ -147,17 +147,17 @@ fix taken into the plan and the run or check that covers each (Perovskite-CTB ru
 ======  ==================================  ========  ==================================  ===========================  ==========
 Tag     Failing case                        Severity  Fix                                 Covered by                   State
 ======  ==================================  ========  ==================================  ===========================  ==========
-DR-20   Spare flops inserted before scan    High      Spares go in after scan stitching   Landing check and clock      open
+DR-20   Spare flops inserted before scan    High      Spares go in after scan stitching   Landing check and clock      closed
         stitching stop the scan stage                 (specification, section 9.9,        skew check passing on the
-        (no clock behind a tie); after it             CTB-SP-02); the own checks leave    1.1 build (R15); the
+        (no clock behind a tie); after it             CTB-SP-02); the own checks leave    1.1 build (R15, R17); the
         each spare clock pin is an                    out spare_* flops with the reason   bad-input case of each in
         unclocked endpoint and has no                 stated (CTB-SP-05)                  tests/checks
         clock arrival
-DR-21   global_connect skips a dont_touch   High      Supply pins joined before           Sign-off's grid and LVS      open
+DR-21   global_connect skips a dont_touch   High      Supply pins joined before           Sign-off's grid and LVS      closed
         instance (ODB-0383): dont_touch               dont_touch is set; the flops are    checks and the landing
-        spares get no supply, so the                  never dont_touch; an ECO clears     supply check on 1.1 (R15)
+        spares get no supply, so the                  never dont_touch; an ECO clears     supply check on 1.1 (R15,
         supply check, the grid and LVS                dont_touch on the spares it uses
-        fail                                          (CTB-SP-03)
+        fail                                          (CTB-SP-03)                         R17)
 DR-22   A uniform grid of weak spares       Medium    Non-xp mix; groups in proportion    Spare inventory of the 1.1   closed
         cannot carry a change near the                to placed cells, at least 20 in     record (R15, check-spares)
         arbiter: up to 44 gates against               the top's east third (CTB-SP-04)
@@ -167,20 +167,22 @@ DR-23   Counter saturation cannot be        Medium    The 1.2 change is a clear 
         tested: 0xFFFFFFFF needs 2^32                 register write, testable in an      the clear, at RTL and on     release 1.2
         images, and the bench may not                 existing run (architecture plan,    the final netlists
         reach inside the design                       section 10.2)
-DR-24   The metal-only proof is held to a   High      A base digest of each level at      Digest of 1.1 committed and  open
-        rebuild, not to the released                  1.1 (runs/base, make                matched by the release
-        masks: a drifting rebuild gives a             check-base-digest); clock nets      run's second build (R15);
-        different base, and the router                held as special nets during the     the 1.2 ECO's comparison
-        moves clock trunks                            1.2 ECO route                       and [frozen] base_layers
+DR-24   The metal-only proof is held to a   High      A base digest of each level at      Digest of 1.1 committed and  base: closed;
+        rebuild, not to the released                  1.1 (runs/base, make                matched by the release       ECO: open until
+        masks: a drifting rebuild gives a             check-base-digest); clock nets      run's second build (R15,     release 1.2
+        different base, and the router                held as special nets during the     R16, R17); the 1.2 ECO's
+        moves clock trunks                            1.2 ECO route                       comparison and [frozen]
+                                                                                          base_layers
 ======  ==================================  ========  ==================================  ===========================  ==========
 
-State at run R15 (no release 1.1 yet). DR-20: the landing check passes on both placed levels with
-their spares (CI), and each own check fails on a non-spare flop left unclocked (tests/checks); the
-clock skew check has not run on a 1.1 build, since the top has no final database. DR-21: sign-off's
-grid and LVS checks pass on the 1.1 lane (runs/r15_lane_signoff.txt) and the landing supply check on
-both placed levels; the 1.1 top has not been signed off. DR-22: the inventory is in the R15 record,
-on the routed top. DR-24: the lane's digest is committed and matched by two further builds; the top's
-is not yet written. DR-23 and the ECO half of DR-24 stay open until release 1.2.
+State at release 1.1 (run R17, commit 3b0e9f6). DR-20: the landing check passes on both placed
+levels with their spares (CI), the clock skew check passes on the final 1.1 build with every
+register clocked and the spare flops left out (62.3 ps flat at SS), and each own check fails on a
+non-spare flop left unclocked (tests/checks). DR-21: sign-off's grid and LVS checks pass at both
+levels of the release run, and the landing supply check on both placed levels. DR-22: the inventory
+is in the R15 record, on the routed top; the release run's spares are placed as R15's (equal
+placement databases). DR-24: both levels' digests are committed in runs/base and the release run's final databases
+match them (make check-base-digest in make signoff, R17). DR-23 and the ECO half of DR-24 stay open until release 1.2.
 
 4. State at release 1.0
 =======================

@@ -17,8 +17,13 @@ Every figure carries the run that gave it (Perovskite-CTB runs). Run R08 built b
 from the RTL frozen at commit a900867 and the flow of commit 180f59a, streamed the GDS with the flow
 of commit 6049559, and gave SIGNOFF PASS at both levels. The release run R12 built both levels with
 make signoff from commit bc8fec6 in a clean clone, and its figures replace R08's wherever R12
-measured them. Figures that rest on the SRAMs' typical views or on the lanes' abstract are estimates,
-and are marked so.
+measured them. Release 1.1 (run R17, commit 3b0e9f6, the same RTL with spare cells in both levels)
+was built the same way; the block table below gives its figures where R17 gives them, and the
+figures that carry R12 or R08 were not measured again for 1.1: the hand-off files of 1.1 are written
+by the same scripts from R17's databases, so their clock and port figures differ from those tables
+by what the rebuilt trees and repairs changed (for example the flat register skew at SS, 62.3 ps in
+R17 against 56.2 ps in R12). Figures that rest on the SRAMs' typical views or on the lanes' abstract
+are estimates, and are marked so.
 
 1. Block
 ========
@@ -33,18 +38,19 @@ Core                        250.83 by 227.88 um, 2.16 um inside the die on every
 Lane blocks                 4, each 42.024 by 174.15 um, lanes 1 and 3 mirrored         R08
 SRAM macros                 4 line buffers and 4 context tables inside the lanes, 2     R08
                             frame queues at the top
-Placed cells                30,716 at the top, 7,598 in each lane (final stage          R12
-                            reports)
-Utilization                 51.9% flat (cells of both levels and the SRAMs over the     R12
-                            top's core), 66.9% inside the lane box
+Placed cells                31,363 at the top, 7,793 in each lane (final stage          R17
+                            reports), spare cells included: 35 groups of 17 at the
+                            top, 7 in each lane
+Utilization                 52.2% flat (cells of both levels and the SRAMs over the     R17
+                            top's core), 67.2% inside the lane box
 Supply                      VDD and VSS, pins on M8, no power domains                   R08
 Metal used                  M1 to M8. Signals on M2 to M7, supply on M1, M2 and M5 to   R08
                             M8
 Signal pins                 315 (84 west, 156 south, 75 east, none north)               R12
-Setup slack, SS             +84.5 ps in sign-off, lanes by their views (estimate),      R12
-                            +81.0 ps flat
-Hold slack, FF              +5.6 ps in sign-off and flat                                R12
-Sign-off                    SIGNOFF PASS at ctb_lane (27 checks) and ctb_top (29)       R12
+Setup slack, SS             +65.8 ps in sign-off, lanes by their views (estimate),      R17
+                            +64.7 ps flat
+Hold slack, FF              +5.1 ps in sign-off and flat                                R17
+Sign-off                    SIGNOFF PASS at ctb_lane (27 checks) and ctb_top (29)       R17
 ==========================  ==========================================================  =====
 
 2. Clocks, modes and insertion delay

@@ -15,7 +15,8 @@ R10's rows are the top's tree and global route on R08's placement (variant B of 
 measured estimates only. Run R12 is release 1.0. Run R13 rebuilt release 1.0's lane twice and found
 the step that does not repeat; its rows are build A, which repeated the failed rebuild. Run R14 ran on
 a copy of R12's routed lane with planted misses. Run R15 is the first build of the release 1.1 flow
-(build A of its record).
+(build A of its record). Run R16 took R15's tree-stage top (build C) on to GDS with the global-route
+stage of 8f3a5bf, in a scratch clone. Run R17 is release 1.1.
 
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================
 Run    Commit    Level     Stage       WNS (ps)    TNS (ps)   Hold      Overflow  DRC    Area       Record
@@ -72,4 +73,12 @@ R15    f036d65   ctb_top   cts         +53.9       0          +7.2      \-      
 R15    f036d65   ctb_top   grt         +44.1       0          +6.7      0         \-     5,094.1    r15_first_build_1_1.rst
 R15    f036d65   ctb_top   route       +59.4       0          -4.9      0         0      5,094.1    r15_first_build_1_1.rst
 R15    f036d65   ctb_top   eco         \-          \-         \-        \-        333    \-         r15_first_build_1_1.rst
+R16    8f3a5bf   ctb_top   grt         +50.9       0          +6.7      0         \-     5,096.6    r16_port_hold.rst
+R16    8f3a5bf   ctb_top   route       +64.2       0          +5.1      0         0      5,096.6    r16_port_hold.rst
+R16    8f3a5bf   ctb_top   sign-off    +65.8       0          +5.1      0         0      5,008.4    r16_port_hold.rst
+R17    3b0e9f6   ctb_lane  route       +43.2       0          +7.2      0         0      1,118.1    r17_release_1_1.rst
+R17    3b0e9f6   ctb_lane  sign-off    +43.2       0          +7.2      0         0      1,080.4    r17_release_1_1.rst
+R17    3b0e9f6   ctb_top   grt         +50.9       0          +6.7      0         \-     5,096.6    r17_release_1_1.rst
+R17    3b0e9f6   ctb_top   route       +64.2       0          +5.1      0         0      5,096.6    r17_release_1_1.rst
+R17    3b0e9f6   ctb_top   sign-off    +65.8       0          +5.1      0         0      5,008.4    r17_release_1_1.rst
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================

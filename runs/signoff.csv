@@ -2,31 +2,31 @@ name,figure,value
 ctb_lane,bench_cycles,24500
 ctb_lane,bench_line_close_latency_cycles,17
 ctb_lane,bench_sensor_pixels_per_cycle,1.984
-ctb_lane,cell_area_um2,1058.06
+ctb_lane,cell_area_um2,1080.38
 ctb_lane,core_area_um2,7121.48
 ctb_lane,die_area_um2,7318.48
 ctb_lane,excepted_endpoints,0
 ctb_lane,exceptions,4
-ctb_lane,hold_slack_ns,0.008823
+ctb_lane,hold_slack_ns,0.007213
 ctb_lane,period_ns,1.25
-ctb_lane,power_mw,11.1479
-ctb_lane,setup_slack_ns,0.052658
+ctb_lane,power_mw,11.1453
+ctb_lane,setup_slack_ns,0.043167
 ctb_lane,synth_cells,7261
 ctb_lane,timed_endpoints,5004
-ctb_lane,wire_length_um,42092.8
+ctb_lane,wire_length_um,42163.6
 ctb_top,bench_cycles,24500
 ctb_top,bench_line_close_latency_cycles,17
 ctb_top,bench_sensor_pixels_per_cycle,1.984
-ctb_top,cell_area_um2,4919.1
+ctb_top,cell_area_um2,5008.38
 ctb_top,core_area_um2,57159.1
 ctb_top,die_area_um2,59257.4
 ctb_top,excepted_endpoints,316
 ctb_top,exceptions,15
-ctb_top,hold_slack_ns,0.005556
+ctb_top,hold_slack_ns,0.005095
 ctb_top,max_delays_ns,1.25
 ctb_top,period_ns,1.25
-ctb_top,power_mw,61.8589
-ctb_top,setup_slack_ns,0.084536
+ctb_top,power_mw,61.8872
+ctb_top,setup_slack_ns,0.065834
 ctb_top,synth_cells,27123
 ctb_top,timed_endpoints,31160
-ctb_top,wire_length_um,246846
+ctb_top,wire_length_um,247800

@@ -7,35 +7,35 @@ AVTP frames on one 64-bit AXI4-Stream to a 25GBASE-T1 MAC. It is built for ASAP7
 levels: the coder lane `ctb_lane`, hardened once and placed four times, and the top `ctb_top` with
 the unpackers, frame builders, frame arbiter, AHB-Lite registers and two frame queues.
 
-![ctb_top routed, cells coloured by unit](runs/final_ctb_top.png)
+![ctb_top final, cells coloured by unit, spare cells in black](runs/final_ctb_top.png)
 
-The picture is the routed top of run R12 (commit bc8fec6), drawn by flow/layout_map.py from its
-final database: the four lane blocks along the north edge, the two frame queues in the east column
-and the top's units in the south channel, each standard cell coloured by its unit, fill and taps
-left out.
-
-![ctb_top of run R15 after detailed route, spare cells in black](runs/route_ctb_top.png)
-
-The second picture is the top of run R15 (build A, commit 7fa61fa brought to f036d65) after detailed
-route, drawn the same way: its 35 spare groups are the short black marks, 25 of them in the east third.
-runs/final_ctb_lane.png is the lane of the same build, final, with its 7 groups.
+The picture is the final top of release 1.1 (run R17, commit 3b0e9f6), drawn by flow/layout_map.py
+from its final database: the four lane blocks along the north edge, the two frame queues in the east
+column and the top's units in the south channel, each standard cell coloured by its unit, fill and
+taps left out. Its 35 spare groups are the short black marks, 25 of them in the east third.
+runs/final_ctb_lane.png is the lane of the same run, final, with its 7 groups, and
+runs/route_ctb_top.png the routed top of run R15 (build A, commit 7fa61fa brought to f036d65).
 
 ## State
 
-**Release 1.0 (run R12, commit e552f26) is the last signed-off release. Release 1.1 is not released:
-its top level does not close yet.** This commit carries the flow of release 1.1: spare-cell groups in
-both levels (specification, section 9.9), a flow that repeats build for build, repair of DRC markers
-left by the detailed router, Liberty views whose clock tree paths are the registers' insertion delay,
-the four-state reset check on the final netlists, the lane's surviving mutant proven equivalent, the
-ECO stage shown repairing planted misses, and a base-layer digest with its check. Run R15 built both
-levels with it three times from clean clones. The lane closes: every stage met its margin (detailed
-route +43.2 ps setup, +7.2 ps hold), its sign-off passed 27 checks (SIGNOFF PASS when run with --record;
-against R12's row the record check fails), and all its databases, GDS and views were equal in every build; its base
-digest is committed in runs/base. The top stopped in its ECO stage: detailed route left one hold miss
-of -4.9 ps at FF (scan_in[8] to the head of chain 8), the ECO inserted 146 hold buffers, and its
-reroute ended with 333 DRC markers between gated clocks' root nets and the rails
-(runs/r15_first_build_1_1.rst). Its databases were equal in two builds up to detailed route. The
-release run, `make signoff` unattended from a clean clone of the release commit, has not been made.
+**Release 1.1 (run R17, commit 3b0e9f6) is signed off: SIGNOFF PASS at ctb_lane and ctb_top, with
+--record and with --release, from one unattended `make signoff` on a clean clone of its commit
+(167 minutes); both final databases match the committed base digests. The layer RC share target
+stays missed and pending, so `make signoff` ends with that one failed own check, as release 1.0's
+recipe did.** Release 1.0 (run R12, commit e552f26) is the release before it.
+
+Release 1.1 carries spare-cell groups in both levels (specification, section 9.9), a flow that
+repeats build for build, repair of DRC markers left by the detailed router, a second hold repair at
+the top's global route on its input port nets, Liberty views whose clock tree paths are the
+registers' insertion delay, the four-state reset check on the final netlists, the lane's surviving
+mutant proven equivalent, the ECO stage shown repairing planted misses, and a base-layer digest of
+both levels with its check (runs/base). Every stage of both levels met its margin: the lane's
+detailed route +43.2 ps setup and +7.2 ps hold, the top's +64.2 ps and +5.1 ps, 0 DRC markers, and
+the ECO stage had nothing to repair (runs/r17_release_1_1.rst). The top's hold miss of run R15
+(-4.9 ps on scan_in[8] to the head of chain 8, a port net whose global-route estimate read 2.5
+times its extracted delay) is closed by that repair (run R16: +6.6 ps on that path after detailed
+route). Every database of the release run equals those of the builds before it at every stage
+(lane: R15's build C; top: run R16 from floorplan to GDS).
 
 Release 1.0 did not rebuild unattended at its commit. `make signoff` from a clean clone of e552f26
 with an empty build folder stopped 28 minutes in at the lane's detailed route with one DRC marker.
@@ -51,48 +51,49 @@ Closed since release 1.0: the top Liberty views' clock tree paths (max below min
 registers' earliest and latest arrival, within 3.4 ps of the clock check at SS, TT and FF on R12's
 databases, integration notes section 2.3); the lane's surviving mutant, proven equivalent under every
 input the packer can drive (`make check-mutant-proof`), so no test can kill it; the four-state reset
-check on both final netlists (R12's: 0 registers unknown); the ECO stage on planted misses (run R14:
--58.7 ps setup and -12.4 ps hold repaired to +50.9 and +9.6 ps, 0 markers); the cause of the lane's
-setup fall from +89.5 to +52.7 ps (a hold buffer and an RVT gate on cw_ready to the output FIFO's
-clock gates, decided by placement; R15 record, section 5).
+check on both final netlists (R17's: 0 registers without reset); the ECO stage on planted misses (run
+R14: -58.7 ps setup and -12.4 ps hold repaired to +50.9 and +9.6 ps, 0 markers); the cause of the
+lane's setup fall from +89.5 to +52.7 ps (a hold buffer and an RVT gate on cw_ready to the output
+FIFO's clock gates, decided by placement; R15 record, section 5); the top's hold on its long port
+nets (run R16).
 
-Open: hold on the long net from scan_in[8]'s port buffer to the head of chain 8, which the
-global-route estimate reads 28.6 ps more favourably than the extraction (+24.0 against -4.9 ps), and
-an ECO reroute that keeps the clock wires, which together stop the top; the release run of 1.1 and the top's base digest;
-the layer RC share (pending; R15: 55.6% to 76.1% against 90%, totals within 2.0%); one-sided estimates where the SRAMs have typical-only
-views.
+Open: the layer RC share (pending; R17: 55.6% to 76.1% against 90%, totals within 2.0%), so `make
+signoff` ends with that one failed check, as at release 1.0; an ECO reroute on the routed top that
+keeps the clock wires (on R15's routed top the ECO stage's reroute stopped twice on DRT-1231 at scan
+enable pins, run R16; left to release 1.2, design review DR-24); one-sided estimates where the SRAMs
+have typical-only views. The flat register skew meets its own 5% limit by 0.2 ps (62.3 ps at SS).
 
-The table gives each target of the requirements against the figures of release 1.0 (run R12), with
-run R15's where the 1.1 flow has measured them (records in runs/, table in runs/index.rst, sign-off
-figures in runs/signoff.csv).
+The table gives each target of the requirements against the figures of release 1.1 (run R17, commit
+3b0e9f6), with release 1.0's (run R12) where they differ (records in runs/, table in runs/index.rst,
+sign-off figures in runs/signoff.csv).
 
-| Target | Requirement | Measured (R12) | Source | State |
+| Target | Requirement | Measured (R17) | Source | State |
 | --- | --- | --- | --- | --- |
-| Core clock | 800 MHz at SS, 35 ps setup and 8 ps hold uncertainty | lane +52.7 ps setup (SS), +8.8 ps hold (FF); top +84.5 ps setup (SS), +5.6 ps hold (FF); flat +81.0 ps setup, +5.6 ps hold | sign-off, flat timing check | met |
-| Fabric clock | 200 MHz, asynchronous, 150 ps | crossings pass (80 crossing endpoints); exceptions end at synchronisers and proven handshake data (15 exceptions, 316 endpoints) | sign-off, exception check, crossing proof | met |
+| Core clock | 800 MHz at SS, 35 ps setup and 8 ps hold uncertainty | lane +43.2 ps setup (SS), +7.2 ps hold (FF); top +65.8 ps setup (SS), +5.1 ps hold (FF); flat +64.7 ps setup, +5.1 ps hold (R12: lane +52.7, +8.8; top +84.5, +5.6) | sign-off, flat timing check | met |
+| Fabric clock | 200 MHz, asynchronous, 150 ps | crossings pass; exceptions end at synchronisers and proven handshake data (15 exceptions, 316 endpoints) | sign-off, exception check, crossing proof | met |
 | Throughput | one pixel a cycle a lane (goal at least 1.95 a sensor) | 1.984 pixels a cycle a sensor | bench, gate-level runs | met on RTL and the netlists of both levels |
-| Line-close latency | at most 20 cycles, MAC ready, other stream idle | 17 cycles on full-width lines; at most 18 on lines from a longest-code search | bench | met on RTL and the netlists of both levels |
+| Line-close latency | at most 20 cycles, MAC ready, other stream idle | 17 cycles on full-width lines; at most 18 on lines from a longest-code search (R12) | bench | met on RTL and the netlists of both levels |
 | Context update | reaches the lane's next pixel in the following cycle | back-to-back images with one context on consecutive pixels decode exactly | bench | met |
 | Modes | func, and scan shift at 100 MHz | both levels: setup and hold pass in both modes at SS, TT and FF | sign-off | met |
-| Full scan and clock gating | all flops on 16 chains | 1,123 flops on 2 chains in each lane, 7,408 at the top on 8; shift simulation through all 16 chains of the final netlists, 0 mismatches | scan check | met |
-| Port budgets | sensors 550 ps, gPTP 500 ps, MAC 600 ps, AHB-Lite 2.0 ns | at the registers' mean clock arrival; port skew 27.4 ps (top), 30.7 ps (lane) | sign-off | met |
-| SLVT share | at most 28% of cells | 2.4% flat, 2.8% at the top; R15 (routed): 2.3% flat, 2.7% at the top | SLVT check | met |
-| Utilization | 52%, 1.1 times as wide as tall | 51.9% flat (band 51.5% to 53.0%); die 255.2 by 232.2 um, 59,257 um2 (goal 58,400 to 59,600); lane box 66.9% (limit 70%); R15 with spares (routed): 52.2% flat, lane box 67.2% | utilization check, sign-off goals | met |
+| Full scan and clock gating | all flops on 16 chains | 11,900 flops on 16 chains (1,123 in each lane on 2 chains, the rest at the top on 8), spare flops on none; shift simulation through all 16 chains of the final netlists, 0 mismatches | scan check | met |
+| Port budgets | sensors 550 ps, gPTP 500 ps, MAC 600 ps, AHB-Lite 2.0 ns | at the registers' mean clock arrival; port skew 18.7 ps (top), 38.0 ps (lane) | sign-off | met |
+| SLVT share | at most 28% of cells | 2.3% flat, 2.7% at the top | SLVT check | met |
+| Utilization | 52%, 1.1 times as wide as tall | 52.2% flat with the spares (band 51.5% to 53.0%); die 255.2 by 232.2 um, 59,257 um2 (goal 58,400 to 59,600); lane box 67.2% (limit 70%) | utilization check, sign-off goals | met |
 | Pin edges | sensors west, MAC east; AHB-Lite, time and scan south | all pins on their edges | floorplan check in CI | met |
 | Signal layers | M1 to M7 | lane M2 to M5; top M2 to M7 | flow settings, sign-off routing | met |
-| Static IR drop | 2% per rail (0.6% lane, 1.4% top) | lane 0.468%; top 0.371% (VDD), 0.425% (VSS) | sign-off | met (estimate: SRAM power from the requirement) |
-| Layer RC | wire capacitance within 5%, 90% of nets over 20 um within 15% | totals +1.3% to +2.4% (met); share: lane 77.0% (placement), 61.6% (global route), top 64.0%, 55.8%; best of three attempts 85.4%, 83.6%, 81.6%, 76.7% (R11); R15: lane 76.1%, 55.6%, top 65.1%, 57.1% | layer RC check | **missed**, pending |
-| Stage margins | synthesis 190, floorplan 150, placement 75, CTS 50, global route 25, detailed route 10 ps | lane +383.0, +371.1, +198.0, +59.7, +69.8, +55.0; top +315.2, +315.2, +120.5, +52.6, +46.7, +86.2; R15: lane +383.0, +371.1, +197.7, +51.3, +60.8, +43.2; top +318.2, +318.2, +121.7, +53.9, +44.1, +59.4 (hold -4.9 ps at FF, ECO stopped) | stage reports | met in R12; R15's top not closed |
-| Flat clock skew (own target) | registers of both levels within 5% of the period, SRAMs on schedule | 56.2 ps at SS, 34.1 ps at FF; every SRAM on schedule | clock skew check | met |
-| Cells | about 50,000 | 56,167 after synthesis of the frozen RTL (lane 7,261 four times, top 27,123) | sign-off size | 12% over the estimate |
-| Sign-off | SIGNOFF PASS at every level | lane PASS (27), top PASS (29); R15: lane 27 passed, record check failed against R12's row (cell area +2.1% with the spares), top not run | sign-off | met in R12 |
+| Static IR drop | 2% per rail (0.6% lane, 1.4% top) | lane 0.468%; top 0.370% (VDD), 0.425% (VSS) | sign-off | met (estimate: SRAM power from the requirement) |
+| Layer RC | wire capacitance within 5%, 90% of nets over 20 um within 15% | totals +1.3% to +2.0% (met); share: lane 76.1% (placement), 55.6% (global route), top 64.8%, 56.8%; best of three attempts 85.4%, 83.6%, 81.6%, 76.7% (R11) | layer RC check | **missed**, pending |
+| Stage margins | synthesis 190, floorplan 150, placement 75, CTS 50, global route 25, detailed route 10 ps | lane +383.0, +371.1, +197.7, +51.3, +60.8, +43.2; top +318.2, +318.2, +121.7, +53.9, +50.9, +64.2 | stage reports | met |
+| Flat clock skew (own target) | registers of both levels within 5% of the period, SRAMs on schedule | 62.3 ps at SS (limit 62.5 ps), 37.1 ps at FF; every SRAM on schedule (R12: 56.2 ps at SS) | clock skew check | met, by 0.2 ps |
+| Cells | about 50,000 | 56,167 after synthesis of the frozen RTL (lane 7,261 four times, top 27,123); 62,535 in the final stage reports, spares included (lane 7,793 four times, top 31,363) | sign-off size, stage reports | 12% over the estimate after synthesis |
+| Sign-off | SIGNOFF PASS at every level | lane PASS (27 checks with --record, 28 with --release); top PASS (29 with --record, 30 with --release) | sign-off | met (R17) |
 
 ## Release history
 
 | Release | Commit | What changed | Signed off | How to rebuild |
 | --- | --- | --- | --- | --- |
 | 1.0 | e552f26 (built at bc8fec6, run R12) | First release: both levels at 800 MHz, hand-off views and notes | yes, SIGNOFF PASS at both levels, layer RC share pending | `git checkout e552f26`, link build/ to an empty folder, `make signoff`. It does not repeat exactly: optimize_mirroring in the tree stage varies from run to run, so a rebuild differs from R12's databases and may stop at the route stage on a marker (run R13); R12's databases were not kept |
-| 1.1 | not released | Spare cells in both levels, mirror_cells in place of optimize_mirroring, marker repair, Liberty clock tree paths from the registers, reset check on the netlists, mutant proof, ECO shown on planted misses, base digest | no: the top does not close (run R15) | when released: clone its commit, link build/ to an empty folder, `make signoff`, which ends by comparing both final databases with runs/base |
+| 1.1 | 3b0e9f6 (run R17) | Spare cells in both levels, mirror_cells in place of optimize_mirroring, marker repair, a second hold repair on the top's input port nets at global route, Liberty clock tree paths from the registers, reset check on the netlists, mutant proof, ECO shown on planted misses, base digest of both levels | yes, SIGNOFF PASS at both levels with --record and --release, layer RC share pending | `git checkout 3b0e9f6`, link build/ to an empty folder under /var/cache, `make signoff` (about 170 minutes on 15 cores); it ends by comparing both final databases with runs/base, which R17 matched |
 
 ## Tools
 
@@ -111,7 +112,7 @@ levels with its landing checks and `signoff run --early` on each placed database
 the placed lane's views, so its figures there are estimates), the project's own checks on
 deliberately bad inputs, and the floorplan and scan target check. It took 15 min 48 s on commit
 bc8fec6, 25 min 46 s on commit ba0d281 on a machine running three flow builds beside it, and
-12 min 21 s on commit 1ba14cf beside one.
+12 min 21 s on commit 1ba14cf beside one, and 15 min 33 s on commit ba96712 beside the release run of 1.1.
 
 ## Layout of the repository
 
