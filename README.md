@@ -110,9 +110,10 @@ It installs pytest and runs `make -j 3 ci LANE_STAGE=place`: the model's tests, 
 checks (lock, design, bench, coverage and mutants) at both levels, the flow through placement of both
 levels with its landing checks and `signoff run --early` on each placed database (the top placed on
 the placed lane's views, so its figures there are estimates), the project's own checks on
-deliberately bad inputs, and the floorplan and scan target check. It took 15 min 48 s on commit
-bc8fec6, 25 min 46 s on commit ba0d281 on a machine running three flow builds beside it, and
-12 min 21 s on commit 1ba14cf beside one, 15 min 33 s on commit ba96712 beside the release run of 1.1, and 16 min 39 s on commit 5020c08.
+deliberately bad inputs, and the floorplan and scan target check. It took 16 min 39 s on commit
+5020c08 on an otherwise idle machine, 15 min 33 s on commit ba96712 beside the release run of 1.1,
+12 min 21 s on commit 1ba14cf beside one flow build, 25 min 46 s on commit ba0d281 beside three, and
+15 min 48 s on commit bc8fec6.
 
 ## Layout of the repository
 
