@@ -148,7 +148,7 @@ therefore the second clean build of each level that matches its committed digest
 database is needed: no flow step was seen not to repeat once optimize_mirroring was replaced (run
 R13).
 
-5. Against the issue's bars
+5. Against the release's bars
 ===========================
 
 - Unattended make signoff from a clean clone: ran to its end with no step by hand; its only failed
