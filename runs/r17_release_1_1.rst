@@ -149,7 +149,7 @@ database is needed: no flow step was seen not to repeat once optimize_mirroring 
 R13).
 
 5. Against the release's bars
-===========================
+=============================
 
 - Unattended make signoff from a clean clone: ran to its end with no step by hand; its only failed
   step is the layer RC check (pending).
