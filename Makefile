@@ -249,21 +249,26 @@ eco-plant: $(ECO_PLANT_SOURCE)/ctb_lane/route.odb scripts/eco_plant.tcl scripts/
 # ===========================================================================
 # Sign-off
 # ===========================================================================
-# Every level from a clean build to GDS, the hand-off views and pictures, then sign-off: the lane's
-# recorded run first, since the top's levels check reads it; then the top's recorded run, the lane's
-# release run and the project's own checks side by side; then the top's release run and the base
-# digest. Every step runs; the target fails if any of them failed.
+# Every level from a clean build to GDS, the hand-off views and pictures; then release 1.2's ECO
+# stage on that top (eco/eco.mk), which stops if the rebuilt top differs from its base digest, with
+# its views and timing; then sign-off: the lane's recorded run first, since the tops' levels checks
+# read it; then both tops' recorded runs with the lane's release run; then both tops' release runs
+# with the project's own checks on the final top of each release. Every step runs; the target fails
+# if any of them failed.
 SIGNOFF_RUN_JOBS := 6
 
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds
 	$(MAKE) views-handoff pictures
+	$(MAKE) eco-src eco-synth
+	$(MAKE) eco eco-root
+	$(MAKE) -j 2 eco-views eco-timing eco-picture
 	failed=0; \
-	$(MAKE) signoff-record-ctb_lane || failed=1; \
-	$(MAKE) -k -j 3 signoff-record-ctb_top signoff-release-ctb_lane checks-final || failed=1; \
-	$(MAKE) signoff-release-ctb_top || failed=1; \
 	$(MAKE) check-base-digest || failed=1; \
+	$(MAKE) signoff-record-ctb_lane || failed=1; \
+	$(MAKE) -k -j 3 signoff-record-ctb_top signoff-record-ctb_top_eco signoff-release-ctb_lane || failed=1; \
+	$(MAKE) -k -j 4 signoff-release-ctb_top signoff-release-ctb_top_eco checks-final eco-checks || failed=1; \
 	exit $$failed
 
 signoff-record-%:
@@ -311,9 +316,9 @@ early: $(B)/ctb_lane/place.odb $(B)/ctb_top/place.odb
 # function checks at both levels, and the flow through placement with the early sign-off run.
 SIGNOFF_JOBS := 4
 
-.PHONY: ci test-model function-top function-lane
+.PHONY: ci test-model function-top function-lane function-eco
 
-ci: test-model function-top function-lane ci-flow
+ci: test-model function-top function-lane function-eco ci-flow
 	$(MAKE) checks-unit ci-floorplan
 	@echo "ci: all landing checks passed"
 
@@ -326,9 +331,14 @@ function-top:
 function-lane:
 	signoff run signoff/ctb_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(B)/signoff-function/ctb_lane
 
+# Release 1.2's patched copy (eco/patches): lock, design and bench
+function-eco: eco-src
+	signoff run signoff/ctb_top_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(B)/signoff-function/ctb_top_eco
+
 include scripts/checks.mk
+include eco/eco.mk
 
 clean-flow:
-	rm -rf $(foreach level,$(LEVELS),$(B)/$(level)) $(B)/tech
+	rm -rf $(foreach level,$(LEVELS),$(B)/$(level)) $(B)/tech $(B)/eco $(B)/ctb_top_eco $(B)/handoff_eco
 
 FORCE:

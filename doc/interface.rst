@@ -194,6 +194,7 @@ ahb_size 2, aligned, while the bridge sees the clk_core       ERROR      Yes    
 reset (section 4.3)
 ahb_size 2, aligned, to a register                            OKAY       Yes          Read or write
 ahb_size 2, aligned, write to a read-only register            OKAY       Yes          None
+ahb_size 2, aligned, write to a counter (RWC)                 OKAY       Yes          Clears it
 ahb_size 2, aligned, unmapped address                         OKAY       Yes          Reads 0, write
                                                                                       ignored
 ============================================================  =========  ===========  =================
@@ -219,7 +220,8 @@ are unmapped.
 ================  ==============  ======  ==========  ===========================================
 Address           Name            Access  Reset       Function
 ================  ==============  ======  ==========  ===========================================
-0x000             ID              RO      0x43544201  Block identifier and version
+0x000             ID              RO      0x43544202  Block identifier 0x435442 in bits 31:8,
+                                                      revision in bits 7:0 (section 3.4)
 0x004             CONFIG          RO      0x00000002  LANES_PER_SENSOR in bits 3:0
 0x100, 0x140      CTRL            RW      0x00000000  Bit 0 ENABLE, images are taken from the
                                                       stream. Bit 1 COMMIT, written 1, the
@@ -236,10 +238,11 @@ Address           Name            Access  Reset       Function
 0x120, 0x160      STREAM_ID_LO    RW      0x00000000  Stream ID bits 31:0
 0x124, 0x164      SUBTYPE         RW      0x00000003  AVTP subtype in bits 7:0 (CVF)
 0x128, 0x168      PRESENT_OFFSET  RW      0x00000000  Presentation offset in ns
-0x12C, 0x16C      IMAGES_SENT     RO      0x00000000  Images sent without error
-0x130, 0x170      IMAGES_ABORTED  RO      0x00000000  Images sent with error
+0x12C, 0x16C      IMAGES_SENT     RWC     0x00000000  Images sent without error
+0x130, 0x170      IMAGES_ABORTED  RWC     0x00000000  Images sent with error
 ================  ==============  ======  ==========  ===========================================
 
+RWC: a 32-bit aligned write of any data clears the register to 0, and a read has no side effect.
 Bits not named read 0 and ignore writes. All reset values are those after the clk_core reset. The
 hclk reset changes no register.
 
@@ -265,7 +268,33 @@ open and the snapshot in force after it has ENABLE at 0 closes the open image wi
 (specification, section 2.3) and is then dropped (IF-RG-05).
 
 IMAGES_SENT and IMAGES_ABORTED count in the clk_core cycle after the last beat of a frame with image
-end is taken on mac_* (specification, section 5). They wrap from 0xFFFFFFFF to 0, and only the clk_core reset clears them.
+end is taken on mac_* (specification, section 5). They wrap from 0xFFFFFFFF to 0. The clk_core reset
+clears all four. A 32-bit aligned write of any data to one of them clears that counter to 0 before
+the write ends with OKAY, and leaves the other three unchanged (IF-RG-07). A byte, halfword or
+unaligned write to a counter ends with ERROR and changes nothing, as every such access does
+(IF-RG-01). A clear and a count of the same counter in one clk_core cycle leave it at 0: the count is
+lost. Where the write and the image end come close together, the outcome seen at the ports is given
+in section 5 (IF-OR-08). The hclk reset does not clear the counters; a clearing write that it cuts
+clears its counter or not, as the specification's section 5.3 gives.
+
+3.4 Revisions
+-------------
+
+The ID register's bits 7:0 give the revision of the register interface. The revisions differ as
+given in the following table; ports, timing and every other register are the same.
+
+========  =========  ===========  ===================================================
+Revision  Release    ID reads     IMAGES_SENT, IMAGES_ABORTED
+========  =========  ===========  ===================================================
+0x01      1.0, 1.1   0x43544201   RO: a 32-bit write ends with OKAY and changes
+                                  nothing; only the clk_core reset clears them
+0x02      1.2        0x43544202   RWC: a 32-bit write of any data clears the counter
+                                  (IF-RG-07)
+========  =========  ===========  ===================================================
+
+Software tells the revisions apart by the ID register. On revision 0x01 a counter can only be
+cleared by the clk_core reset, and software that needs a count over an interval reads the counter
+at both ends and takes the difference modulo 2^32, which also serves on revision 0x02.
 
 4. Resets
 =========
@@ -377,6 +406,16 @@ Counters                   A read while an image end is counted         The read
                                                                         Two counters read one after the
                                                                         other are from different cycles
                                                                         (IF-OR-07)
+Counters                   A clearing write (revision 0x02) while an    With A the hclk edge of the write's
+                           image end of that counter is counted         address phase, B the edge at which it
+                                                                        ends with OKAY and M the clk_core
+                                                                        edge at which the image's last beat
+                                                                        is taken on mac_*: M no later than
+                                                                        A + 8.75 ns leaves 0, M no earlier
+                                                                        than B - 15 ns leaves 1, and between
+                                                                        the two either is correct
+                                                                        (specification, section 5.2)
+                                                                        (IF-OR-08)
 Register file              An access and the clk_core reset             Section 4.3
 Register file              An access and the hclk reset                 Section 4.3
 =========================  ===========================================  =====================================

@@ -1,0 +1,297 @@
+# ---------------------------------------------------------------------------
+# route.tcl : ECO route of the changed nets, every other wire held
+# ---------------------------------------------------------------------------
+# A scratch session from the patched DEF (eco/patch.tcl). Every net that the patch did not change is
+# made special, its wires and vias special wiring, so that the router treats them as fixed shapes and
+# neither moves nor reroutes them; the clock nets among them too (DR-24). In the change's region each
+# held clock wire gets a routing blockage of one track on each side, since a special wire keeps no
+# non-default spacing to new wires (DR-26). The changed nets are then routed globally and in detail on
+# route(eco_layers) only, and the result is written for eco/splice.py, which copies their wiring into
+# the patched DEF. A stop with DRT-1231 (a pin without access point), or markers against a held wire
+# or a blockage, take the blockages off around that place and route again.
+set ::clock_tree_built 1
+source flow/open.tcl
+set out build/ctb_top_eco
+file mkdir $out/reports
+
+set eco(layers)     {M2 M5}
+set eco(region_um)  5.0
+set eco(attempts)   4
+set eco(clear_um)   1.0
+set eco(end_iteration) 12
+
+read_physical
+read_def $out/patch.def
+set_thread_count $flow(threads)
+set block [ord::get_db_block]
+set tech_db [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+set changed [dict create]
+set file [open $out/changed_nets.txt r]
+foreach name [split [string trim [read $file]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "route: changed net $name is not in the patched DEF"
+  }
+  dict set changed $name $net
+}
+close $file
+
+# ===========================================================================
+# Held nets: wires become special wiring
+# ===========================================================================
+# Patch rectangles of the held nets, read from the DEF by eco/def_patches.py
+source $out/held_patches.tcl
+proc hold_net {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set item [odb::new_dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        if {[$shape isVia]} {
+          set point [odb::dbWirePathShape_point_get $item]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        } else {
+          set box [$shape getBox]
+          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+    }
+    odb::delete_dbWirePathItr $paths
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $item
+    # The router's patch rectangles, which the path iterator leaves out
+    if {[dict exists $::held_patches [$net getName]]} {
+      foreach rect [dict get $::held_patches [$net getName]] {
+        lassign $rect layer_name rx0 ry0 rx1 ry1
+        odb::dbSBox_create $swire [$::tech_db findLayer $layer_name] $rx0 $ry0 $rx1 $ry1 NONE
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+}
+
+set held 0
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+  hold_net $net
+  incr held
+}
+puts "route: $held nets held as special wiring, [llength $clock_nets] of them clock nets; [dict size $changed] nets to route"
+
+# ===========================================================================
+# Blockages beside the held clock wires in the change's region
+# ===========================================================================
+# The region: the box of every pin of the changed nets, widened by eco(region_um)
+set x0 1e12
+set y0 1e12
+set x1 -1e12
+set y1 -1e12
+dict for {name net} $changed {
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+}
+set grow [expr {int($eco(region_um) * $dbu)}]
+set region [list [expr {int($x0) - $grow}] [expr {int($y0) - $grow}] [expr {int($x1) + $grow}] [expr {int($y1) + $grow}]]
+puts "route: change region ([format %.1f [expr {[lindex $region 0] / double($dbu)}]], [format %.1f [expr {[lindex $region 1] / double($dbu)}]]) - ([format %.1f [expr {[lindex $region 2] / double($dbu)}]], [format %.1f [expr {[lindex $region 3] / double($dbu)}]]) um"
+
+lassign $eco(layers) bottom top
+set routing_layers {}
+set inside 0
+foreach layer [$tech_db getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set name [$layer getName]
+  if {$name eq $bottom} {
+    set inside 1
+  }
+  if {$inside} {
+    lappend routing_layers $name
+  }
+  if {$name eq $top} {
+    set inside 0
+  }
+}
+
+# One track on each side of the wire and beyond each of its ends, where the kit's end-of-line rules
+# keep a new wire off too; the blockage covers the wire itself
+set blockages {}
+foreach net $clock_nets {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} continue
+      set layer [$sbox getTechLayer]
+      if {[lsearch -exact $routing_layers [$layer getName]] < 0} continue
+      set bx0 [$sbox xMin]
+      set by0 [$sbox yMin]
+      set bx1 [$sbox xMax]
+      set by1 [$sbox yMax]
+      if {$bx1 < [lindex $region 0] || $bx0 > [lindex $region 2] || $by1 < [lindex $region 1] || $by0 > [lindex $region 3]} continue
+      set pitch [$layer getPitch]
+      lappend blockages [odb::dbObstruction_create $block $layer [expr {$bx0 - $pitch}] [expr {$by0 - $pitch}] \
+                           [expr {$bx1 + $pitch}] [expr {$by1 + $pitch}]]
+    }
+  }
+}
+puts "route: [llength $blockages] routing blockages beside held clock wires in the region"
+
+# ===========================================================================
+# Global and detailed route of the changed nets
+# ===========================================================================
+set_routing_layers -signal $bottom-$top
+
+proc route_once {} {
+  global out
+  global_route -verbose
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -droute_end_iter $::eco(end_iteration) -output_drc $out/reports/eco_route.drc.rpt -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "$message: [lindex [lsearch -all -inline [split $log "\n"] {*ERROR*}] end]"
+  }
+}
+
+# Blockages within eco(clear_um) of a box are taken off; returns how many
+proc clear_blockages {x0 y0 x1 y1} {
+  set reach [expr {int($::eco(clear_um) * $::dbu)}]
+  set removed 0
+  set kept {}
+  foreach obstruction $::blockages {
+    set b [$obstruction getBBox]
+    if {[$b xMax] >= $x0 - $reach && [$b xMin] <= $x1 + $reach && [$b yMax] >= $y0 - $reach && [$b yMin] <= $y1 + $reach} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    } else {
+      lappend kept $obstruction
+    }
+  }
+  set ::blockages $kept
+  return $removed
+}
+
+# The held signal nets on a cell are routed again with the changed nets, so that the router picks
+# the access points of all the cell's pins together, as it did for release 1.1. Clock nets stay held.
+proc release_cell_nets {inst} {
+  set released 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $::changed [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
+    odb::dbNet_destroySWires $net
+    $net clearSpecial
+    dict set ::changed [$net getName] $net
+    lappend ::released [$net getName]
+    incr released
+  }
+  return $released
+}
+
+# The cells with a pin of a changed net within a box
+proc changed_cells_at {x0 y0 x1 y1} {
+  set cells {}
+  dict for {name net} $::changed {
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        lappend cells [$iterm getInst]
+      }
+    }
+  }
+  lsort -unique $cells
+}
+
+# A stop with DRT-1231 takes the blockages off around the named pin's cell. Markers that name a
+# blockage or a held net take the blockages off around the marker: there the pin can only be left
+# beside the held wire, at the kit's spacing. Each case routes the changed nets again; any other
+# marker, or markers left after eco(attempts) routes, stop the stage. A marker against a held wire
+# alone, where the router took an access point beside that wire, routes the held signal nets of the
+# cells under it again.
+source flow/route_repair.tcl
+set attempt 0
+set cleared 0
+set released {}
+while 1 {
+  incr attempt
+  if {[catch route_once message]} {
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name] || $attempt >= $eco(attempts)} {
+      error "route: detailed route stopped: $message"
+    }
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$split - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      error "route: no instance for $pin_name in the router's message: $message"
+    }
+    set box [$inst getBBox]
+    set removed [clear_blockages [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    incr cleared $removed
+    puts "route: DRT-1231 on $pin_name, $removed blockages beside it taken off, routing again"
+  } else {
+    set count [drt::detailed_route_num_drvs]
+    if {$count == 0 || $attempt >= $eco(attempts)} break
+    set removed 0
+    set added 0
+    foreach marker [read_markers $out/reports/eco_route.drc.rpt] {
+      lassign $marker type sources box layer_name
+      set blocked 0
+      set held 0
+      foreach source $sources {
+        if {[string match obstruction* $source]} {
+          set blocked 1
+        } elseif {[regexp {^net:(.+)$} $source -> name] && ![dict exists $changed $name]} {
+          set held 1
+        }
+      }
+      lassign [lmap value $box {expr {int($value * $dbu)}}] x0 y0 x1 y1
+      if {$blocked} {
+        incr removed [clear_blockages $x0 $y0 $x1 $y1]
+      } elseif {$held} {
+        foreach inst [changed_cells_at $x0 $y0 $x1 $y1] {
+          incr added [release_cell_nets $inst]
+        }
+      }
+    }
+    if {$removed + $added == 0} break
+    incr cleared $removed
+    puts "route: $count markers, $removed blockages beside them taken off, $added held nets on their cells routed too, routing again"
+  }
+  foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set markers [drt::detailed_route_num_drvs]
+puts "route: $markers DRC markers after $attempt routes, [llength $blockages] blockages kept, $cleared taken off"
+write_db $out/route_scratch.odb
+write_def $out/route_scratch.def
+set file [open $out/routed_nets.txt w]
+puts $file [join [lsort [dict keys $changed]] "\n"]
+close $file
+puts "route: [dict size $changed] nets routed, [llength $released] of them held nets released on cells with markers: $released"
+if {$markers > 0} {
+  error "route: $markers DRC markers; see $out/reports/eco_route.drc.rpt"
+}
