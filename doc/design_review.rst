@@ -184,7 +184,35 @@ is in the R15 record, on the routed top; the release run's spares are placed as 
 placement databases). DR-24: both levels' digests are committed in runs/base and the release run's final databases
 match them (make check-base-digest in make signoff, R17). DR-23 and the ECO half of DR-24 stay open until release 1.2.
 
-4. State at release 1.0
+4. Fourth review: the metal-only change of release 1.2
+======================================================
+
+The findings DR-25 to DR-27 concern the plan for release 1.2: a clear of the image counters by
+register write and the new ID, made in metal only on release 1.1's routed top. They are listed in
+the following table with the fix taken into the plan and the run or check that covers each.
+
+======  ==================================  ========  ==================================  ===========================  ==========
+Tag     Failing case                        Severity  Fix                                 Covered by                   State
+======  ==================================  ========  ==================================  ===========================  ==========
+DR-25   A clear "of any size" never         High      The clear is a 32-bit aligned       Bench runs unpacker_faults   see below
+        reaches the register file: a byte             write of any data; every other      and short_lines (byte,
+        write to 0x12C gets ERROR from the            size keeps its ERROR response,      halfword and unaligned
+        bridge and raises no request                  and IF-RG-01 stands                 writes refused, counter
+                                                                                          unchanged), at RTL and on
+                                                                                          the ECO'd netlist
+DR-26   Held clock wires lose their         High      In the change's region a routing    Flat clock skew check on     see below
+        double spacing to new wires; the              blockage of one track each side     the ECO'd top, with its
+        coupling adds load to a leaf, and             of every held clock wire            change from release 1.1
+        0.2 ps of skew fails the limit                (eco/route.tcl); skew judged
+                                                      against its limit
+DR-27   A registered clear, or any spare    High      No register in the RTL patch: the   equiv and [frozen]           see below
+        flop, breaks the 1.2 checks: a new            clear is decoded in the access      clock_tree at ctb_top_eco;
+        sink moves the tree, and a flop               cycle from the register file's      the clear's path at SS and
+        off the chains fails the scan                 access registers; the path to the   FF on the ECO'd extraction
+        shift check                                   128 counter bits is timed           (eco/timing.tcl)
+======  ==================================  ========  ==================================  ===========================  ==========
+
+5. State at release 1.0
 =======================
 
 Every covering run of both tables passes on the RTL of commit a900867, which release 1.0 (commit

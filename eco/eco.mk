@@ -88,9 +88,19 @@ $(ECO_TOP)/route.stamp: FORCE | $(ECO_TOP)/patch.def
 	@$(STAMP) $@ $(ECO_TOP)/patch.def $(ECO_TOP)/changed_nets.txt $(ECO_TOP)/held_patches.tcl eco/route.tcl \
 	  flow/route_repair.tcl $(OPEN)
 
+# Each attempt is a session of its own; exit status 3 asks for another with the answers in
+# route_state.tcl (eco/route.tcl)
+ECO_ROUTE_ATTEMPTS := 4
+
 $(ECO_TOP)/route_scratch.def $(ECO_TOP)/routed_nets.txt &: $(ECO_TOP)/route.stamp
-	$(call run,$(OPENROAD_ECO) eco/route.tcl,$(ECO_TOP)/route.log)
-	@grep "^route:" $(ECO_TOP)/route.log
+	rm -f $(ECO_TOP)/route_state.tcl $(ECO_TOP)/route_scratch.def
+	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	  $(OPENROAD_ECO) eco/route.tcl > $(ECO_TOP)/route.$$attempt.log 2>&1; status=$$?; \
+	  grep "^route:" $(ECO_TOP)/route.$$attempt.log; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -20 $(ECO_TOP)/route.$$attempt.log; echo "FAILED: see $(ECO_TOP)/route.$$attempt.log"; exit 1; fi; \
+	done; \
+	echo "eco: the ECO route still had markers after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
 $(ECO_TOP)/final.stamp: FORCE | $(ECO_TOP)/route_scratch.def
 	@$(STAMP) $@ $(ECO_TOP)/route_scratch.def $(ECO_TOP)/patch.def eco/splice.py eco/final.tcl $(OPEN) \

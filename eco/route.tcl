@@ -8,7 +8,10 @@
 # non-default spacing to new wires (DR-26). The changed nets are then routed globally and in detail on
 # route(eco_layers) only, and the result is written for eco/splice.py, which copies their wiring into
 # the patched DEF. A stop with DRT-1231 (a pin without access point), or markers against a held wire
-# or a blockage, take the blockages off around that place and route again.
+# or a blockage, are answered in the state file (route_state.tcl) and the session exits with 3, so
+# that make runs it again from the DEF (a second route in one session keeps the router's first view
+# of the nets): blockages are taken off around that place, or the held signal nets of the cells under
+# a marker are routed again with the changed nets.
 set ::clock_tree_built 1
 source flow/open.tcl
 set out build/ctb_top_eco
@@ -16,7 +19,6 @@ file mkdir $out/reports
 
 set eco(layers)     {M2 M5}
 set eco(region_um)  5.0
-set eco(attempts)   4
 set eco(clear_um)   1.0
 set eco(end_iteration) 12
 
@@ -37,6 +39,31 @@ foreach name [split [string trim [read $file]] "\n"] {
   dict set changed $name $net
 }
 close $file
+
+# State of the earlier attempts: boxes whose blockages are taken off, held nets routed again
+set cleared_boxes {}
+set released {}
+set attempt 1
+if {[file exists $out/route_state.tcl]} {
+  source $out/route_state.tcl
+}
+foreach name $released {
+  set net [$block findNet $name]
+  dict set changed $name $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "route: attempt $attempt, [llength $cleared_boxes] places cleared of blockages, [llength $released] held nets routed again"
+
+proc save_state {} {
+  set file [open $::out/route_state.tcl w]
+  puts $file "# Written by eco/route.tcl after attempt $::attempt; read by the next attempt"
+  puts $file [list set attempt [expr {$::attempt + 1}]]
+  puts $file [list set cleared_boxes $::cleared_boxes]
+  puts $file [list set released $::released]
+  close $file
+}
 
 # ===========================================================================
 # Held nets: wires become special wiring
@@ -193,18 +220,16 @@ proc clear_blockages {x0 y0 x1 y1} {
 # The held signal nets on a cell are routed again with the changed nets, so that the router picks
 # the access points of all the cell's pins together, as it did for release 1.1. Clock nets stay held.
 proc release_cell_nets {inst} {
-  set released 0
+  set count 0
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [dict exists $::changed [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
-    odb::dbNet_destroySWires $net
-    $net clearSpecial
-    dict set ::changed [$net getName] $net
+    if {[lsearch -exact $::released [$net getName]] >= 0} continue
     lappend ::released [$net getName]
-    incr released
+    incr count
   }
-  return $released
+  return $count
 }
 
 # The cells with a pin of a changed net within a box
@@ -221,77 +246,70 @@ proc changed_cells_at {x0 y0 x1 y1} {
   lsort -unique $cells
 }
 
-# A stop with DRT-1231 takes the blockages off around the named pin's cell. Markers that name a
-# blockage or a held net take the blockages off around the marker: there the pin can only be left
-# beside the held wire, at the kit's spacing. Each case routes the changed nets again; any other
-# marker, or markers left after eco(attempts) routes, stop the stage. A marker against a held wire
-# alone, where the router took an access point beside that wire, routes the held signal nets of the
-# cells under it again.
+foreach box $cleared_boxes {
+  clear_blockages {*}$box
+}
+
+# One route. A DRT-1231 stop, or markers that name a blockage or a held net, are answered for the
+# next attempt; any other marker stops the stage.
 source flow/route_repair.tcl
-set attempt 0
-set cleared 0
-set released {}
-while 1 {
-  incr attempt
-  if {[catch route_once message]} {
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name] || $attempt >= $eco(attempts)} {
-      error "route: detailed route stopped: $message"
-    }
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$split - 1}]]]]
-    }
-    if {$inst eq "NULL"} {
-      error "route: no instance for $pin_name in the router's message: $message"
-    }
-    set box [$inst getBBox]
-    set removed [clear_blockages [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    incr cleared $removed
-    puts "route: DRT-1231 on $pin_name, $removed blockages beside it taken off, routing again"
-  } else {
-    set count [drt::detailed_route_num_drvs]
-    if {$count == 0 || $attempt >= $eco(attempts)} break
-    set removed 0
-    set added 0
-    foreach marker [read_markers $out/reports/eco_route.drc.rpt] {
-      lassign $marker type sources box layer_name
-      set blocked 0
-      set held 0
-      foreach source $sources {
-        if {[string match obstruction* $source]} {
-          set blocked 1
-        } elseif {[regexp {^net:(.+)$} $source -> name] && ![dict exists $changed $name]} {
-          set held 1
-        }
-      }
-      lassign [lmap value $box {expr {int($value * $dbu)}}] x0 y0 x1 y1
-      if {$blocked} {
-        incr removed [clear_blockages $x0 $y0 $x1 $y1]
-      } elseif {$held} {
-        foreach inst [changed_cells_at $x0 $y0 $x1 $y1] {
-          incr added [release_cell_nets $inst]
-        }
-      }
-    }
-    if {$removed + $added == 0} break
-    incr cleared $removed
-    puts "route: $count markers, $removed blockages beside them taken off, $added held nets on their cells routed too, routing again"
+if {[catch route_once message]} {
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error "route: detailed route stopped: $message"
   }
-  foreach net [dict values $changed] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$split - 1}]]]]
   }
+  if {$inst eq "NULL"} {
+    error "route: no instance for $pin_name in the router's message: $message"
+  }
+  set box [$inst getBBox]
+  lappend cleared_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  save_state
+  puts "route: DRT-1231 on $pin_name; the blockages beside its cell go in the next attempt"
+  exit 3
 }
 set markers [drt::detailed_route_num_drvs]
-puts "route: $markers DRC markers after $attempt routes, [llength $blockages] blockages kept, $cleared taken off"
+if {$markers > 0} {
+  set answered 0
+  foreach marker [read_markers $out/reports/eco_route.drc.rpt] {
+    lassign $marker type sources box layer_name
+    set blocked 0
+    set held 0
+    foreach source $sources {
+      if {[string match obstruction* $source]} {
+        set blocked 1
+      } elseif {[regexp {^net:(.+)$} $source -> name] && ![dict exists $changed $name]} {
+        set held 1
+      }
+    }
+    lassign [lmap value $box {expr {int($value * $dbu)}}] x0 y0 x1 y1
+    if {$blocked} {
+      if {[clear_blockages $x0 $y0 $x1 $y1] > 0} {
+        lappend cleared_boxes [list $x0 $y0 $x1 $y1]
+        incr answered
+      }
+    } elseif {$held} {
+      foreach inst [changed_cells_at $x0 $y0 $x1 $y1] {
+        incr answered [release_cell_nets $inst]
+      }
+    }
+  }
+  if {$answered > 0} {
+    save_state
+    puts "route: $markers DRC markers; $answered answers for the next attempt"
+    exit 3
+  }
+}
+puts "route: $markers DRC markers at attempt $attempt, [llength $blockages] blockages kept, [llength $cleared_boxes] places cleared"
 write_db $out/route_scratch.odb
 write_def $out/route_scratch.def
 set file [open $out/routed_nets.txt w]
 puts $file [join [lsort [dict keys $changed]] "\n"]
 close $file
-puts "route: [dict size $changed] nets routed, [llength $released] of them held nets released on cells with markers: $released"
+puts "route: [dict size $changed] nets routed, [llength $released] of them held nets on cells with markers: $released"
 if {$markers > 0} {
   error "route: $markers DRC markers; see $out/reports/eco_route.drc.rpt"
 }

@@ -46,7 +46,8 @@ def main():
             sys.exit(f"splice: changed net {name} was not routed")
         if "ROUTED" not in routed_entries[name]:
             sys.exit(f"splice: changed net {name} has no wiring in the routed DEF")
-    body = "\n".join(routed_entries[name] if name in routed_entries else patched_entries[name] for name in order)
+    changed_set = set(changed)
+    body = "\n".join(routed_entries[name] if name in changed_set else patched_entries[name] for name in order)
     with open(args.out, "w") as handle:
         handle.write(patched[:body_start] + body + patched[end:])
     print(f"splice: {len(changed)} changed nets spliced into {len(order)} nets")
