@@ -3,7 +3,8 @@
 # ---------------------------------------------------------------------------
 # Reads the spliced DEF (eco/splice.py): release 1.1's top with the patch and the changed nets'
 # new wiring. Fill stands as in release 1.1, so none is placed. The spare logic cells that the patch
-# left unused keep dont_touch, which the DEF does not carry (DR-21). Then as the flow's final stage:
+# left unused keep dont_touch (DR-21) and locked cells their status, which the DEF does not carry
+# (eco/patch.tcl writes them). Then as the flow's final stage:
 # database, DEF, netlist, one extraction written for each corner, and timing at SS, TT and FF in
 # both modes.
 set ::clock_tree_built 1
@@ -18,23 +19,34 @@ source flow/layer_rc.tcl
 set_dont_use $::tech(dont_use)
 set block [ord::get_db_block]
 
-# Unused spare logic cells: every input still on the group's tie
+# Placement status and dont_touch as the patched database had them (eco/patch.tcl): the spare logic
+# cells that the patch left unused keep dont_touch, and locked cells stay locked
+set restored 0
+proc inst_state {name status dont_touch} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "final: instance $name of the patched database is not in the DEF"
+  }
+  $inst setPlacementStatus $status
+  $inst setDoNotTouch $dont_touch
+  incr ::restored
+}
+proc net_state {name dont_touch} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "final: net $name of the patched database is not in the DEF"
+  }
+  $net setDoNotTouch $dont_touch
+  incr ::restored
+}
+source $out/odb_state.tcl
 set kept 0
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_\d+_(\w+)_\d+$} [$inst getName]]} continue
-  if {[string match $spare(flop_pattern) [[$inst getMaster] getName]]} continue
-  set free 1
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && ![string match "spare_*_tie_lo" [[$iterm getNet] getName]]} {
-      set free 0
-    }
-  }
-  if {$free} {
-    $inst setDoNotTouch 1
+  if {[regexp {^spare_\d+_\w+_\d+$} [$inst getName]] && [$inst isDoNotTouch]} {
     incr kept
   }
 }
-puts "final: $kept unused spare logic cells keep dont_touch"
+puts "final: $restored placement states and dont_touch flags restored; $kept spare cells keep dont_touch"
 check_placement
 
 # ===========================================================================

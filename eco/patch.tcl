@@ -407,6 +407,22 @@ foreach inst $used_spares {
   dict incr groups $group
 }
 say "patch: [llength $used_spares] spares used ([dict keys $groups] groups; by kind: $kinds), [llength $names] nets changed, 0 instances added, removed, resized or moved"
+# Database state that a DEF does not carry, for eco/final.tcl: placement status other than PLACED
+# (a DEF gives LOCKED back as FIRM) and dont_touch, as the patch leaves them
+set file [open $out/odb_state.tcl w]
+puts $file "# Written by eco/patch.tcl from the patched database; read by eco/final.tcl"
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if {$status ne "PLACED" || [$inst isDoNotTouch]} {
+    puts $file [list inst_state [$inst getName] $status [$inst isDoNotTouch]]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $file [list net_state [$net getName] 1]
+  }
+}
+close $file
 close $log
 write_db $out/patch.odb
 write_def $out/patch.def
