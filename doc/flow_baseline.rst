@@ -750,3 +750,69 @@ following points stay open after R12.
 - The top's clock wires use the lane's extracted 0.142 fF/um, where the top's own extraction gives
   0.151 fF/um (section 4.2). The tree stage's estimate of the top's registers lay 6.0% above
   extraction in R12, against 4.0% in the lane.
+
+12. Metal-only ECO (release 1.2)
+================================
+
+Release 1.2 changes the top's function on release 1.1's routed top, in metal only: spare cells are
+rewired and no cell is added, removed, resized or moved (architecture plan, section 10.2). The ECO
+stage is eco/eco.mk, run by make after release 1.1's build. Its steps are given in the following
+table.
+
+=====  ==========================  ================================================================
+Step   Script                      What it does
+=====  ==========================  ================================================================
+1      scripts/base_digest.py      Release 1.1's final top as make built it, against the committed
+                                   digest runs/base/ctb_top.base.gz. A mismatch stops the stage
+2      eco/netlist_read.py         Truth tables of the nets behind the register file's 12 access
+                                   registers (Liberty functions), and the nets that carry the write
+                                   and read decodes the patch needs. A decode that no net carries
+                                   stops the stage
+3      eco/patch.tcl               The patch on the final database, by query: the counters' reset
+                                   pins, the spares nearest their loads, the ties lifted, the pins
+                                   moved. Every net whose pins changed loses its wires. Writes the
+                                   patched database and DEF, and the state that a DEF does not carry
+4      eco/def_patches.py          The router's patch rectangles of every held net, from the DEF
+5      eco/route.tcl               A scratch session from the patched DEF. Every other net is made
+                                   special, its wires, vias and patches special wiring. Blockages
+                                   of one track beside and beyond every held clock wire in the
+                                   change's region (DR-26). Global and detailed route of the changed
+                                   nets on M2 to M5. One attempt a session (below)
+6      eco/splice.py               The routed nets' wiring put in place of theirs in the patched DEF
+7      eco/final.tcl               The spliced DEF read back, placement status and dont_touch
+                                   restored; database, DEF, netlist, extraction written for each
+                                   corner, stage report. The final top is compared with the base
+                                   digest again
+8      flow/stream.py              GDS, with the lanes' layout, as for the top
+9      eco/timing.tcl              Slack of release 1.1's top and of the ECO'd top in each mode at
+                                   each corner, one session each; eco/timing_table.py tabulates them
+10     flow/views.tcl,             Hand-off views of the ECO'd top (build/handoff_eco), with the
+       flow/handoff_sdc.tcl        frozen scripts run in a work folder whose build/ctb_top is the
+                                   ECO'd top
+=====  ==========================  ================================================================
+
+Three choices in step 5 were taken over the alternatives that the following table lists.
+
+==============================  =================================  ==========================================
+Choice                          Alternative set aside              Why
+==============================  =================================  ==========================================
+Held nets as special wiring     Route the changed nets on the      The router rips up and reroutes
+in a scratch session            routed database, other wires       neighbouring nets and clock trunks; wire
+                                FIXED and dont_touch               type FIXED and dont_touch do not stop it
+Scratch session from the DEF    From the database                  The database carries release 1.1's
+                                                                   global-route guides, some on M6, which
+                                                                   stop a route limited to M5 (DRT-0155)
+One attempt a session, make     Several detailed routes in one     A second route in one session kept the
+runs the next                   session                            router's first view of the nets: nets
+                                                                   taken off the held set had no guide at
+                                                                   their pins (DRT-0218)
+==============================  =================================  ==========================================
+
+An attempt that ends with markers or stops with DRT-1231 writes its answers to route_state.tcl and
+exits with status 3, and make runs the next attempt, four at most. A marker that names a blockage
+takes the blockages within 1 um of it off. A DRT-1231 stop takes the blockages off beside the named
+pin's cell. A marker against a held wire alone routes the held signal nets of the cells under it
+again with the changed nets: the router picks the access points of a cell's pins together, and with
+the cell's other nets held it took for the moved pin an access point at the end of a held clock wire,
+at which no route is clean. Any other marker, or markers left after the fourth attempt, stop the
+stage.
