@@ -86,29 +86,35 @@ $(ECO_TOP)/patch.def $(ECO_TOP)/changed_nets.txt $(ECO_TOP)/held_patches.tcl &: 
 
 $(ECO_TOP)/route.stamp: FORCE | $(ECO_TOP)/patch.def
 	@$(STAMP) $@ $(ECO_TOP)/patch.def $(ECO_TOP)/changed_nets.txt $(ECO_TOP)/held_patches.tcl eco/route.tcl \
-	  flow/route_repair.tcl $(OPEN)
+	  eco/route_check.tcl eco/splice.py flow/route_repair.tcl $(OPEN)
 
-# Each attempt is a session of its own; exit status 3 asks for another with the answers in
-# route_state.tcl (eco/route.tcl)
-ECO_ROUTE_ATTEMPTS := 4
+# Each attempt is a session of its own: the route (eco/route.tcl), the splice into the patched DEF,
+# and the router's check on the spliced top (eco/route_check.tcl). Exit status 3 of either session
+# asks for another attempt with the answers in route_state.tcl.
+ECO_ROUTE_ATTEMPTS := 6
 
-$(ECO_TOP)/route_scratch.def $(ECO_TOP)/routed_nets.txt &: $(ECO_TOP)/route.stamp
-	rm -f $(ECO_TOP)/route_state.tcl $(ECO_TOP)/route_scratch.def
+$(ECO_TOP)/eco.def $(ECO_TOP)/routed_nets.txt &: $(ECO_TOP)/route.stamp
+	rm -f $(ECO_TOP)/route_state.tcl $(ECO_TOP)/route_scratch.def $(ECO_TOP)/eco.def
 	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	  $(OPENROAD_ECO) eco/route.tcl > $(ECO_TOP)/route.$$attempt.log 2>&1; status=$$?; \
 	  grep "^route:" $(ECO_TOP)/route.$$attempt.log; \
+	  if [ $$status -eq 3 ]; then continue; fi; \
+	  if [ $$status -ne 0 ]; then tail -20 $(ECO_TOP)/route.$$attempt.log; echo "FAILED: see $(ECO_TOP)/route.$$attempt.log"; exit 1; fi; \
+	  $(PYTHON) eco/splice.py --patched $(ECO_TOP)/patch.def --routed $(ECO_TOP)/route_scratch.def \
+	    --changed $(ECO_TOP)/routed_nets.txt --out $(ECO_TOP)/eco.def || exit 1; \
+	  $(OPENROAD_ECO) eco/route_check.tcl > $(ECO_TOP)/route_check.$$attempt.log 2>&1; status=$$?; \
+	  grep "^route_check:" $(ECO_TOP)/route_check.$$attempt.log | tail -3; \
 	  if [ $$status -eq 0 ]; then exit 0; fi; \
-	  if [ $$status -ne 3 ]; then tail -20 $(ECO_TOP)/route.$$attempt.log; echo "FAILED: see $(ECO_TOP)/route.$$attempt.log"; exit 1; fi; \
+	  if [ $$status -ne 3 ]; then tail -20 $(ECO_TOP)/route_check.$$attempt.log; echo "FAILED: see $(ECO_TOP)/route_check.$$attempt.log"; exit 1; fi; \
+	  rm -f $(ECO_TOP)/eco.def; \
 	done; \
-	echo "eco: the ECO route still had markers after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
+	echo "eco: the ECO route still had violations after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 
-$(ECO_TOP)/final.stamp: FORCE | $(ECO_TOP)/route_scratch.def
-	@$(STAMP) $@ $(ECO_TOP)/route_scratch.def $(ECO_TOP)/patch.def eco/splice.py eco/final.tcl $(OPEN) \
+$(ECO_TOP)/final.stamp: FORCE | $(ECO_TOP)/eco.def
+	@$(STAMP) $@ $(ECO_TOP)/eco.def eco/final.tcl $(OPEN) \
 	  constraints/ctb_top.func.sdc $(LANE_VIEWS)
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/final.stamp
-	$(PYTHON) eco/splice.py --patched $(ECO_TOP)/patch.def --routed $(ECO_TOP)/route_scratch.def \
-	  --changed $(ECO_TOP)/routed_nets.txt --out $(ECO_TOP)/eco.def
 	$(call run,$(OPENROAD_ECO) eco/final.tcl,$(ECO_TOP)/final.log)
 	@grep "^stage\|^final:" $(ECO_TOP)/final.log
 	cp $(B)/ctb_top/place.log $(ECO_TOP)/place.log

@@ -43,6 +43,7 @@ close $file
 # State of the earlier attempts: boxes whose blockages are taken off, held nets routed again
 set cleared_boxes {}
 set released {}
+set steer_boxes {}
 set attempt 1
 if {[file exists $out/route_state.tcl]} {
   source $out/route_state.tcl
@@ -54,7 +55,7 @@ foreach name $released {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "route: attempt $attempt, [llength $cleared_boxes] places cleared of blockages, [llength $released] held nets routed again"
+puts "route: attempt $attempt, [llength $cleared_boxes] places cleared of blockages, [llength $released] held nets routed again, [llength $steer_boxes] places blocked for the routed nets"
 
 proc save_state {} {
   set file [open $::out/route_state.tcl w]
@@ -62,6 +63,7 @@ proc save_state {} {
   puts $file [list set attempt [expr {$::attempt + 1}]]
   puts $file [list set cleared_boxes $::cleared_boxes]
   puts $file [list set released $::released]
+  puts $file [list set steer_boxes $::steer_boxes]
   close $file
 }
 
@@ -249,6 +251,12 @@ proc changed_cells_at {x0 y0 x1 y1} {
 foreach box $cleared_boxes {
   clear_blockages {*}$box
 }
+# Places where the router's check on the spliced top found a routed wire too close to a held one
+# (eco/route_check.tcl): blocked for the routed nets
+foreach steer $steer_boxes {
+  lassign $steer layer_name bx0 by0 bx1 by1
+  odb::dbObstruction_create $block [$tech_db findLayer $layer_name] $bx0 $by0 $bx1 $by1
+}
 
 # One route. A DRT-1231 stop, or markers that name a blockage or a held net, are answered for the
 # next attempt; any other marker stops the stage.
@@ -304,6 +312,7 @@ if {$markers > 0} {
   }
 }
 puts "route: $markers DRC markers at attempt $attempt, [llength $blockages] blockages kept, [llength $cleared_boxes] places cleared"
+save_state
 write_db $out/route_scratch.odb
 write_def $out/route_scratch.def
 set file [open $out/routed_nets.txt w]

@@ -1,0 +1,151 @@
+# ---------------------------------------------------------------------------
+# route_check.tcl : the router's DRC check on the spliced top, all nets regular
+# ---------------------------------------------------------------------------
+# In eco/route.tcl the held nets are special wiring, and the router does not hold its new wires to
+# the corner spacing of special wiring (run R18: 20 corner spacing errors between new and held wires
+# that the route itself did not report). This session reads the spliced DEF, in which every net is
+# regular again, and runs the router's check over the change's region. A violation between a routed
+# net and a held one is answered in the state file, and the session exits with 3: the held net is
+# routed again in the next attempt, or, for a clock net or one with wires above M5, a blockage keeps
+# the routed net off that place. Violations that name no routed net are release 1.1's and are
+# counted only.
+source flow/settings.tcl
+source build/tech/tech.tcl
+source flow/open.tcl
+source flow/route_repair.tcl
+set out build/ctb_top_eco
+
+read_physical
+read_def $out/eco.def
+set block [ord::get_db_block]
+set tech_db [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set_thread_count $flow(threads)
+
+# Routing layer number of the highest wire of a net, and of the ECO's top layer (eco/route.tcl)
+proc highest_layer {net} {
+  set highest 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      set highest [expr {max($highest, [$layer getRoutingLevel])}]
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $item
+  return $highest
+}
+set eco_top_number [[$tech_db findLayer M5] getRoutingLevel]
+
+set routed [dict create]
+set file [open $out/routed_nets.txt r]
+foreach name [split [string trim [read $file]] "\n"] {
+  dict set routed $name 1
+}
+close $file
+
+# The region: every pin of the routed nets, widened by 5 um
+set x0 1e12
+set y0 1e12
+set x1 -1e12
+set y1 -1e12
+dict for {name flag} $routed {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+}
+set grow [expr {5 * $dbu}]
+set region [list [expr {int($x0) - $grow}] [expr {int($y0) - $grow}] [expr {int($x1) + $grow}] [expr {int($y1) + $grow}]]
+drt::check_drc -output_file $out/reports/eco_check.drc.rpt -box $region
+
+set state $out/route_state.tcl
+if {![file exists $state]} {
+  error "route_check: no state file $state from eco/route.tcl"
+}
+source $state
+if {![info exists steer_boxes]} {
+  set steer_boxes {}
+}
+set answered 0
+set own 0
+set others 0
+foreach marker [read_markers $out/reports/eco_check.drc.rpt] {
+  lassign $marker type sources box layer_name
+  set names {}
+  foreach source $sources {
+    if {[regexp {^net:(.+)$} $source -> name]} {
+      lappend names $name
+    }
+  }
+  set mine [lmap name $names {expr {[dict exists $routed $name] ? $name : [continue]}}]
+  if {[llength $mine] == 0} {
+    incr others
+    continue
+  }
+  if {[llength $names] < 2} {
+    # One routed net alone: the route's own check passed it
+    incr own
+    puts "route_check: $type on $names at $box on $layer_name, one net only"
+    continue
+  }
+  # A held signal net with no wire above the ECO's layers is routed again with the routed nets, and
+  # the router then holds the two to every rule. A held clock net, or one with wires higher up,
+  # stays: the routed net's shapes are kept off the violation's box, widened by a quarter track.
+  set held_nets [lmap name $names {expr {[dict exists $routed $name] ? [continue] : $name}}]
+  foreach name $held_nets {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "SIGNAL" && [highest_layer $net] <= $eco_top_number} {
+      if {[lsearch -exact $released $name] < 0} {
+        lappend released $name
+        incr answered
+      }
+      puts "route_check: $type between $names at $box on $layer_name: $name routed again"
+    } else {
+      set layer [$tech_db findLayer $layer_name]
+      set reach [expr {[$layer getPitch] / 4}]
+      lassign [lmap value $box {expr {int(round($value * $dbu))}}] bx0 by0 bx1 by1
+      set steer [list $layer_name [expr {$bx0 - $reach}] [expr {$by0 - $reach}] [expr {$bx1 + $reach}] [expr {$by1 + $reach}]]
+      if {[lsearch -exact $steer_boxes $steer] < 0} {
+        lappend steer_boxes $steer
+        incr answered
+      }
+      puts "route_check: $type between $names at $box on $layer_name: kept off $name"
+    }
+  }
+}
+set report [open $out/reports/eco_check.txt w]
+puts $report "# eco/route_check.tcl after attempt [expr {$attempt - 1}]: the router's check on the spliced top, region $region (dbu)"
+puts $report "violations_between_routed_and_held  $answered new answers"
+puts $report "violations_on_one_routed_net        $own"
+puts $report "violations_without_routed_nets      $others"
+close $report
+puts "route_check: $answered violations between routed and held nets answered, $own on one routed net, $others without routed nets"
+if {$answered > 0} {
+  set file [open $state a]
+  puts $file [list set released $released]
+  puts $file [list set steer_boxes $steer_boxes]
+  close $file
+  exit 3
+}
