@@ -5,10 +5,9 @@
 # the corner spacing of special wiring (run R18: 20 corner spacing errors between new and held wires
 # that the route itself did not report). This session reads the spliced DEF, in which every net is
 # regular again, and runs the router's check over the change's region. A violation between a routed
-# net and a held one is answered in the state file, and the session exits with 3: the held net is
-# routed again in the next attempt, or, for a clock net or one with wires above M5, a blockage keeps
-# the routed net off that place. Violations that name no routed net are release 1.1's and are
-# counted only.
+# net and a held one is answered in the state file, and the session exits with 3: a blockage keeps
+# the routed net off that place in the next attempt, or, at a pin of a routed net, the held net is
+# routed again. Violations that name no routed net are release 1.1's and are counted only.
 source flow/settings.tcl
 source build/tech/tech.tcl
 source flow/open.tcl
@@ -54,6 +53,30 @@ proc highest_layer {net} {
   return $highest
 }
 set eco_top_number [[$tech_db findLayer M5] getRoutingLevel]
+
+# Keep-off distance of a layer: its corner spacing (M2, M3 0.020 um; M4, M5 0.048 um in the kit's
+# LEF), in dbu
+proc keep_off {layer} {
+  set name [$layer getName]
+  if {$name in {M2 M3}} {
+    return [expr {int(0.020 * $::dbu)}]
+  }
+  return [expr {int(0.048 * $::dbu)}]
+}
+
+# Cells with a pin of a routed net whose box holds the given box
+proc pins_at {x0 y0 x1 y1} {
+  set cells {}
+  dict for {name flag} $::routed {
+    foreach iterm [[$::block findNet $name] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1} {
+        lappend cells [$iterm getInst]
+      }
+    }
+  }
+  return $cells
+}
 
 set routed [dict create]
 set file [open $out/routed_nets.txt r]
@@ -110,28 +133,30 @@ foreach marker [read_markers $out/reports/eco_check.drc.rpt] {
     puts "route_check: $type on $names at $box on $layer_name, one net only"
     continue
   }
-  # A held signal net with no wire above the ECO's layers is routed again with the routed nets, and
-  # the router then holds the two to every rule. A held clock net, or one with wires higher up,
-  # stays: the routed net's shapes are kept off the violation's box, widened by a quarter track.
+  # The router did not hold its wire to the held net's shape here. Away from pins it is kept off the
+  # place in the next attempt: a blockage over the violation's box, widened by the layer's corner
+  # spacing, or its minimum spacing where it has none. At a pin of a routed net the router cannot move
+  # its access point, so the held net, if it is a signal net with no wire above the ECO's layers, is
+  # routed again with the routed nets and the router holds the two to every rule.
+  lassign [lmap value $box {expr {int(round($value * $dbu))}}] bx0 by0 bx1 by1
+  set at_pin [llength [pins_at $bx0 $by0 $bx1 $by1]]
   set held_nets [lmap name $names {expr {[dict exists $routed $name] ? [continue] : $name}}]
   foreach name $held_nets {
     set net [$block findNet $name]
-    if {[$net getSigType] eq "SIGNAL" && [highest_layer $net] <= $eco_top_number} {
+    if {$at_pin && [$net getSigType] eq "SIGNAL" && [highest_layer $net] <= $eco_top_number} {
       if {[lsearch -exact $released $name] < 0} {
         lappend released $name
         incr answered
       }
-      puts "route_check: $type between $names at $box on $layer_name: $name routed again"
+      puts "route_check: $type between $names at $box on $layer_name, at a pin: $name routed again"
     } else {
-      set layer [$tech_db findLayer $layer_name]
-      set reach [expr {[$layer getPitch] / 4}]
-      lassign [lmap value $box {expr {int(round($value * $dbu))}}] bx0 by0 bx1 by1
+      set reach [keep_off [$tech_db findLayer $layer_name]]
       set steer [list $layer_name [expr {$bx0 - $reach}] [expr {$by0 - $reach}] [expr {$bx1 + $reach}] [expr {$by1 + $reach}]]
       if {[lsearch -exact $steer_boxes $steer] < 0} {
         lappend steer_boxes $steer
         incr answered
       }
-      puts "route_check: $type between $names at $box on $layer_name: kept off $name"
+      puts "route_check: $type between $names at $box on $layer_name: routed net kept off"
     }
   }
 }
