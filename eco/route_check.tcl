@@ -139,18 +139,44 @@ foreach marker [read_markers $out/reports/eco_check.drc.rpt] {
   # its access point, so the held net, if it is a signal net with no wire above the ECO's layers, is
   # routed again with the routed nets and the router holds the two to every rule.
   lassign [lmap value $box {expr {int(round($value * $dbu))}}] bx0 by0 bx1 by1
-  set at_pin [llength [pins_at $bx0 $by0 $bx1 $by1]]
+  set cells [pins_at $bx0 $by0 $bx1 $by1]
   set held_nets [lmap name $names {expr {[dict exists $routed $name] ? [continue] : $name}}]
+  set layer [$tech_db findLayer $layer_name]
   foreach name $held_nets {
     set net [$block findNet $name]
-    if {$at_pin && [$net getSigType] eq "SIGNAL" && [highest_layer $net] <= $eco_top_number} {
+    set movable [expr {[$net getSigType] eq "SIGNAL" && [highest_layer $net] <= $eco_top_number}]
+    if {[llength $cells] > 0 && $movable} {
+      # At a routed pin: the held signal net is routed again with the routed nets
       if {[lsearch -exact $released $name] < 0} {
         lappend released $name
         incr answered
       }
       puts "route_check: $type between $names at $box on $layer_name, at a pin: $name routed again"
+    } elseif {[llength $cells] > 0} {
+      # At a routed pin beside a held clock wire: the pin's access point stays, so its track is
+      # blocked on the side away from the violation; the routed wire then leaves the pin towards the
+      # held wire and runs past its corner, as release 1.1's wire did
+      set cell [[lindex $cells 0] getBBox]
+      set pitch [$layer getPitch]
+      set centre [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set track [expr {$by0 - $pitch / 4}]
+        if {$bx0 > $centre} {
+          set steer [list $layer_name [expr {[$cell xMin] - $pitch * 10}] [expr {$track - $pitch / 4}] [expr {$bx0 - $pitch * 3 / 2}] [expr {$track + $pitch / 4}]]
+        } else {
+          set steer [list $layer_name [expr {$bx1 + $pitch * 3 / 2}] [expr {$track - $pitch / 4}] [expr {[$cell xMax] + $pitch * 10}] [expr {$track + $pitch / 4}]]
+        }
+      } else {
+        set reach [keep_off $layer]
+        set steer [list $layer_name [expr {$bx0 - $reach}] [expr {$by0 - $reach}] [expr {$bx1 + $reach}] [expr {$by1 + $reach}]]
+      }
+      if {[lsearch -exact $steer_boxes $steer] < 0} {
+        lappend steer_boxes $steer
+        incr answered
+      }
+      puts "route_check: $type between $names at $box on $layer_name, at a pin beside $name: pin track blocked away from it"
     } else {
-      set reach [keep_off [$tech_db findLayer $layer_name]]
+      set reach [keep_off $layer]
       set steer [list $layer_name [expr {$bx0 - $reach}] [expr {$by0 - $reach}] [expr {$bx1 + $reach}] [expr {$by1 + $reach}]]
       if {[lsearch -exact $steer_boxes $steer] < 0} {
         lappend steer_boxes $steer
