@@ -93,6 +93,10 @@ proc hold_net {net} {
         } else {
           set box [$shape getBox]
           odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+          set layer_name [[$shape getTechLayer] getName]
+          if {$layer_name in {M2 M3}} {
+            lappend ::held_shapes($layer_name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
         }
       }
     }
@@ -104,6 +108,9 @@ proc hold_net {net} {
       foreach rect [dict get $::held_patches [$net getName]] {
         lassign $rect layer_name rx0 ry0 rx1 ry1
         odb::dbSBox_create $swire [$::tech_db findLayer $layer_name] $rx0 $ry0 $rx1 $ry1 NONE
+        if {$layer_name in {M2 M3}} {
+          lappend ::held_shapes($layer_name) [list $rx0 $ry0 $rx1 $ry1]
+        }
       }
     }
     odb::dbWire_destroy $wire
@@ -113,6 +120,7 @@ proc hold_net {net} {
 
 set held 0
 set clock_nets {}
+array set held_shapes {M2 {} M3 {}}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
   if {[$net getSigType] eq "CLOCK"} {
@@ -188,9 +196,51 @@ puts "route: [llength $blockages] routing blockages beside held clock wires in t
 # ===========================================================================
 set_routing_layers -signal $bottom-$top
 
+# The router holds new wires to the spacing of blockages, but not to the corner spacing of special
+# wiring (run R18). Each held wire on M2 and M3 that meets a guide of a routed net is copied as a
+# blockage of its own shape, so that the new wires keep every rule to it.
+proc copy_held_shapes {} {
+  global changed block tech_db held_shapes
+  set gcell 570
+  set copies 0
+  foreach layer_name {M2 M3} {
+    set cells [dict create]
+    dict for {name net} $changed {
+      foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] ne $layer_name} continue
+        set box [$guide getBox]
+        for {set gx [expr {[$box xMin] / $gcell}]} {$gx <= [$box xMax] / $gcell} {incr gx} {
+          for {set gy [expr {[$box yMin] / $gcell}]} {$gy <= [$box yMax] / $gcell} {incr gy} {
+            dict set cells "$gx,$gy" 1
+          }
+        }
+      }
+    }
+    set layer [$tech_db findLayer $layer_name]
+    foreach rect $held_shapes($layer_name) {
+      lassign $rect x0 y0 x1 y1
+      set inside 0
+      for {set gx [expr {$x0 / $gcell}]} {$gx <= $x1 / $gcell && !$inside} {incr gx} {
+        for {set gy [expr {$y0 / $gcell}]} {$gy <= $y1 / $gcell} {incr gy} {
+          if {[dict exists $cells "$gx,$gy"]} {
+            set inside 1
+            break
+          }
+        }
+      }
+      if {$inside} {
+        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+        incr copies
+      }
+    }
+  }
+  puts "route: $copies held wires on M2 and M3 in the routed nets' guides copied as blockages"
+}
+
 proc route_once {} {
   global out
   global_route -verbose
+  copy_held_shapes
   utl::teeStringBegin
   set failed [catch {
     detailed_route -droute_end_iter $::eco(end_iteration) -output_drc $out/reports/eco_route.drc.rpt -verbose 1
