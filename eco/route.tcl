@@ -284,6 +284,34 @@ proc release_cell_nets {inst} {
   return $count
 }
 
+# Held signal nets with no special wire above M5 that have a wire on a layer within a box
+proc held_nets_at {layer_name x0 y0 x1 y1} {
+  set found {}
+  set reach 40
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $::changed [$net getName]]} continue
+    set near 0
+    set high 0
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} continue
+        set layer [$sbox getTechLayer]
+        if {[$layer getRoutingLevel] > [[$::tech_db findLayer M5] getRoutingLevel]} {
+          set high 1
+        }
+        if {[$layer getName] eq $layer_name && [$sbox xMax] >= $x0 - $reach && [$sbox xMin] <= $x1 + $reach &&
+            [$sbox yMax] >= $y0 - $reach && [$sbox yMin] <= $y1 + $reach} {
+          set near 1
+        }
+      }
+    }
+    if {$near && !$high} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
 # The cells with a pin of a changed net within a box
 proc changed_cells_at {x0 y0 x1 y1} {
   set cells {}
@@ -348,6 +376,15 @@ if {$markers > 0} {
       if {[clear_blockages $x0 $y0 $x1 $y1] > 0} {
         lappend cleared_boxes [list $x0 $y0 $x1 $y1]
         incr answered
+      } else {
+        # Against a copied held wire: that held net, if a signal net below M6, is routed again
+        foreach name [held_nets_at $layer_name $x0 $y0 $x1 $y1] {
+          if {[lsearch -exact $released $name] < 0} {
+            lappend released $name
+            incr answered
+            puts "route: marker $type at $box on $layer_name against held net $name, routed again"
+          }
+        }
       }
     } elseif {$held} {
       foreach inst [changed_cells_at $x0 $y0 $x1 $y1] {
