@@ -128,9 +128,21 @@ foreach marker [read_markers $out/reports/eco_check.drc.rpt] {
     continue
   }
   if {[llength $names] < 2} {
-    # One routed net alone: the route's own check passed it
+    # One routed net alone, which the route's own check passed: kept off that place, unless it lies
+    # at a routed pin, where the access point stays
     incr own
-    puts "route_check: $type on $names at $box on $layer_name, one net only"
+    lassign [lmap value $box {expr {int(round($value * $dbu))}}] bx0 by0 bx1 by1
+    if {[llength [pins_at $bx0 $by0 $bx1 $by1]] == 0} {
+      set reach [keep_off [$tech_db findLayer $layer_name]]
+      set steer [list $layer_name [expr {$bx0 - $reach}] [expr {$by0 - $reach}] [expr {$bx1 + $reach}] [expr {$by1 + $reach}]]
+      if {[lsearch -exact $steer_boxes $steer] < 0} {
+        lappend steer_boxes $steer
+        incr answered
+      }
+      puts "route_check: $type on $names at $box on $layer_name, one net: kept off"
+    } else {
+      puts "route_check: $type on $names at $box on $layer_name, one net at a pin"
+    }
     continue
   }
   # The router did not hold its wire to the held net's shape here. Away from pins it is kept off the
