@@ -277,11 +277,34 @@ proc release_cell_nets {inst} {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [dict exists $::changed [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
-    if {[lsearch -exact $::released [$net getName]] >= 0} continue
+    if {[lsearch -exact $::released [$net getName]] >= 0 || [above_eco_layers $net]} continue
     lappend ::released [$net getName]
     incr count
   }
   return $count
+}
+
+# A held net with a special wire or via above the ECO's top layer stays held, so that the layers above
+# it keep release 1.1's shapes
+proc above_eco_layers {net} {
+  set top [[$::tech_db findLayer [lindex $::eco(layers) 1]] getRoutingLevel]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$sbox getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > $top} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # Held signal nets with no special wire above M5 that have a wire on a layer within a box
@@ -305,7 +328,7 @@ proc held_nets_at {layer_name x0 y0 x1 y1} {
         }
       }
     }
-    if {$near && !$high} {
+    if {$near && !$high && ![above_eco_layers $net]} {
       lappend found [$net getName]
     }
   }
