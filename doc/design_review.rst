@@ -194,23 +194,35 @@ the following table with the fix taken into the plan and the run or check that c
 ======  ==================================  ========  ==================================  ===========================  ==========
 Tag     Failing case                        Severity  Fix                                 Covered by                   State
 ======  ==================================  ========  ==================================  ===========================  ==========
-DR-25   A clear "of any size" never         High      The clear is a 32-bit aligned       Bench runs unpacker_faults   see below
-        reaches the register file: a byte             write of any data; every other      and short_lines (byte,
+DR-25   A clear "of any size" never         High      The clear is a 32-bit aligned       Bench runs unpacker_faults   open until
+        reaches the register file: a byte             write of any data; every other      and short_lines (byte,       release 1.2
         write to 0x12C gets ERROR from the            size keeps its ERROR response,      halfword and unaligned
         bridge and raises no request                  and IF-RG-01 stands                 writes refused, counter
                                                                                           unchanged), at RTL and on
                                                                                           the ECO'd netlist
-DR-26   Held clock wires lose their         High      In the change's region a routing    Flat clock skew check on     see below
-        double spacing to new wires; the              blockage of one track each side     the ECO'd top, with its
+DR-26   Held clock wires lose their         High      In the change's region a routing    Flat clock skew check on     open until
+        double spacing to new wires; the              blockage of one track each side     the ECO'd top, with its      release 1.2
         coupling adds load to a leaf, and             of every held clock wire            change from release 1.1
         0.2 ps of skew fails the limit                (eco/route.tcl); skew judged
                                                       against its limit
-DR-27   A registered clear, or any spare    High      No register in the RTL patch: the   equiv and [frozen]           see below
-        flop, breaks the 1.2 checks: a new            clear is decoded in the access      clock_tree at ctb_top_eco;
+DR-27   A registered clear, or any spare    High      No register in the RTL patch: the   equiv and [frozen]           open until
+        flop, breaks the 1.2 checks: a new            clear is decoded in the access      clock_tree at ctb_top_eco;   release 1.2
         sink moves the tree, and a flop               cycle from the register file's      the clear's path at SS and
         off the chains fails the scan                 access registers; the path to the   FF on the ECO'd extraction
         shift check                                   128 counter bits is timed           (eco/timing.tcl)
 ======  ==================================  ========  ==================================  ===========================  ==========
+
+State after run R18, a trial of the ECO stage on release 1.1's build (runs/r18_eco_trial.rst); all
+three stay open until release 1.2's release run. DR-25: the bench runs unpacker_faults and
+short_lines check the refused byte, halfword and unaligned writes and the clear on the patched RTL
+(sign-off's bench, 16 of 16, also in CI), and sign-off's gate-level check passed all twelve runs on
+the netlist of R18's first routed ECO top (24 of 24). DR-26: eco/route.tcl puts the blockages beside
+the held clock wires; on that top the flat register skew of clk_core was 62.3 ps at SS, unchanged
+from release 1.1, no register moved by more than 0.34 ps, and the leaf nets that moved most are
+listed in the record. DR-27: the patch adds no register and uses no spare flop; on that top
+sign-off's equiv and [frozen] clock_tree passed. The clear's path report (eco/timing.tcl) was not
+made on an ECO'd top that passes, and that top failed routing and drc on corner spacing (record,
+section 3), so no finding is closed.
 
 5. State at release 1.0
 =======================

@@ -808,11 +808,40 @@ runs the next                   session                            router's firs
                                                                    their pins (DRT-0218)
 ==============================  =================================  ==========================================
 
-An attempt that ends with markers or stops with DRT-1231 writes its answers to route_state.tcl and
-exits with status 3, and make runs the next attempt, four at most. A marker that names a blockage
-takes the blockages within 1 um of it off. A DRT-1231 stop takes the blockages off beside the named
-pin's cell. A marker against a held wire alone routes the held signal nets of the cells under it
-again with the changed nets: the router picks the access points of a cell's pins together, and with
-the cell's other nets held it took for the moved pin an access point at the end of a held clock wire,
-at which no route is clean. Any other marker, or markers left after the fourth attempt, stop the
-stage.
+Each attempt is three steps: the route of step 5, the splice of step 6, and eco/route_check.tcl,
+which reads the spliced DEF with every net regular again and runs the router's own DRC check
+(drt::check_drc) over the change's region. The check is needed because the router does not hold its
+new wires to the corner spacing of special wiring: the first spliced top of run R18 had 20 corner
+spacing errors between new and held wires (M2.S.6 and M3.S.6 in sign-off's deck) that the route had
+not reported. From then on, every held wire on M2 and M3 that meets a routed net's guide is also
+copied as a blockage of its own shape, which the router does hold its wires to.
+
+A step that finds something to answer writes the answer to route_state.tcl and exits with status 3,
+and make runs the next attempt from the DEF, 16 attempts at most. The answers are given in the
+following table. A held net is routed again only if it is a signal net with no wire or via above M5,
+so that M6 and the layers above keep release 1.1's shapes, and clock nets are never routed again.
+
+=========================================  ===================================================
+Found                                      Answer in the next attempt
+=========================================  ===================================================
+DRT-1231 (a pin without access point)      The DR-26 blockages beside the pin's cell are taken
+                                           off
+Route marker against a DR-26 blockage      The blockages within 1 um are taken off
+Route marker against a copied held wire    That held net is routed again
+Route marker against a held wire at a      The held signal nets on that cell are routed again,
+routed net's cell                          so that the router picks the access points of all
+                                           the cell's pins together, as at release 1.1
+Check violation, routed and held net, at   The held net is routed again, or, for a clock net,
+a routed pin                               the pin's track is blocked on the side away from the
+                                           violation, so that the wire leaves towards the held
+                                           wire and runs past its corner as release 1.1's did
+Check violation, routed and held net,      A blockage over the violation, widened by the
+away from pins                             layer's corner spacing
+Check violation on one routed net, away    A blockage as above
+from pins
+=========================================  ===================================================
+
+Any other marker, or violations left after the last attempt, stop the stage. The answers follow from
+the databases and the router's reports alone. In run R18 they were still being written between
+attempts, so whether a build from scratch repeats R18's route, and in how many attempts, was not
+measured (runs/r18_eco_trial.rst).

@@ -91,7 +91,7 @@ $(ECO_TOP)/route.stamp: FORCE | $(ECO_TOP)/patch.def
 # Each attempt is a session of its own: the route (eco/route.tcl), the splice into the patched DEF,
 # and the router's check on the spliced top (eco/route_check.tcl). Exit status 3 of either session
 # asks for another attempt with the answers in route_state.tcl.
-ECO_ROUTE_ATTEMPTS := 6
+ECO_ROUTE_ATTEMPTS := 16
 
 $(ECO_TOP)/eco.def $(ECO_TOP)/routed_nets.txt &: $(ECO_TOP)/route.stamp
 	rm -f $(ECO_TOP)/route_state.tcl $(ECO_TOP)/route_scratch.def $(ECO_TOP)/eco.def

@@ -81,4 +81,6 @@ R17    3b0e9f6   ctb_lane  sign-off    +43.2       0          +7.2      0       
 R17    3b0e9f6   ctb_top   grt         +50.9       0          +6.7      0         \-     5,096.6    r17_release_1_1.rst
 R17    3b0e9f6   ctb_top   route       +64.2       0          +5.1      0         0      5,096.6    r17_release_1_1.rst
 R17    3b0e9f6   ctb_top   sign-off    +65.8       0          +5.1      0         0      5,008.4    r17_release_1_1.rst
+R18    4ecbec4   ctb_top   eco route   \-          \-         \-        \-        0      \-         r18_eco_trial.rst
+R18    4ecbec4   ctb_top   sign-off    +67.4       0          +5.0      0         20     5,008.4    r18_eco_trial.rst
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================

@@ -18,11 +18,25 @@ runs/route_ctb_top.png the routed top of run R15 (build A, commit 7fa61fa brough
 
 ## State
 
-**Release 1.1 (run R17, commit 3b0e9f6) is signed off: SIGNOFF PASS at ctb_lane and ctb_top, with
---record and with --release, from one unattended `make signoff` on a clean clone of its commit
-(167 minutes); both final databases match the committed base digests. The layer RC share target
-stays missed and pending, so `make signoff` ends with that one failed own check, as release 1.0's
-recipe did.** Release 1.0 (run R12, commit e552f26) is the release before it.
+**Release 1.1 (run R17, commit 3b0e9f6) is the signed-off release: SIGNOFF PASS at ctb_lane and
+ctb_top, with --record and with --release, from one unattended `make signoff` on a clean clone of its
+commit (167 minutes); both final databases match the committed base digests. The layer RC share
+target stays missed and pending, so `make signoff` ends with that one failed own check, as release
+1.0's recipe did.** Release 1.0 (run R12, commit e552f26) is the release before it.
+
+**Release 1.2 is in progress and not released.** It clears the image counters by a 32-bit register
+write and reads ID 0x43544202 (doc/interface.rst, section 3.4), made as a metal-only change on
+release 1.1's routed top: patches in eco/patches applied to a copy under build/eco, and the ECO stage
+of eco/eco.mk (`make eco`), which rewires 16 spare cells, routes only the changed nets with every
+other wire held, and builds the ECO'd top's views. Its trial, run R18 on a copy of R17's build
+(runs/r18_eco_trial.rst), is not closed. The patch (16 spares in six groups of the register file's
+region, 130 pins moved, no instance added, removed, resized or moved) passed sign-off's frozen (base
+layers, pins, outline, clock tree, V5 to M9 unchanged), equiv, rtl, bench and gate-level checks on
+its first routed top, with setup +67.4 ps and hold +5.0 ps and the flat register skew at 62.3 ps as
+in 1.1, but that top failed routing and drc on 20 corner spacing errors between new and held wires.
+The ECO route's check and answers for them were added; the route had not converged after 15
+attempts, so `ctb_top_eco` is not signed off, and `make signoff`'s ECO steps are not yet known to
+pass. The release run of 1.2 was not run.
 
 Release 1.1 carries spare-cell groups in both levels (specification, section 9.9), a flow that
 repeats build for build, repair of DRC markers left by the detailed router, a second hold repair at
@@ -62,6 +76,9 @@ signoff` ends with that one failed check, as at release 1.0; an ECO reroute on t
 keeps the clock wires (on R15's routed top the ECO stage's reroute stopped twice on DRT-1231 at scan
 enable pins, run R16; left to release 1.2, design review DR-24); one-sided estimates where the SRAMs
 have typical-only views. The flat register skew meets its own 5% limit by 0.2 ps (62.3 ps at SS).
+Release 1.2: the ECO route's convergence (R18), sign-off of ctb_top_eco with --record and
+--release (signoff/pending), the release run, the ECO'd top's own checks and hand-off views, and
+the integration notes' clock and port tables at the release's figures (still R12's).
 
 The table gives each target of the requirements against the figures of release 1.1 (run R17, commit
 3b0e9f6), with release 1.0's (run R12) where they differ (records in runs/, table in runs/index.rst,
@@ -94,6 +111,7 @@ sign-off figures in runs/signoff.csv).
 | --- | --- | --- | --- | --- |
 | 1.0 | e552f26 (built at bc8fec6, run R12) | First release: both levels at 800 MHz, hand-off views and notes | yes, SIGNOFF PASS at both levels, layer RC share pending | `git checkout e552f26`, link build/ to an empty folder, `make signoff`. It does not repeat exactly: optimize_mirroring in the tree stage varies from run to run, so a rebuild differs from R12's databases and may stop at the route stage on a marker (run R13); R12's databases were not kept |
 | 1.1 | 3b0e9f6 (run R17) | Spare cells in both levels, mirror_cells in place of optimize_mirroring, marker repair, a second hold repair on the top's input port nets at global route, Liberty clock tree paths from the registers, reset check on the netlists, mutant proof, ECO shown on planted misses, base digest of both levels | yes, SIGNOFF PASS at both levels with --record and --release, layer RC share pending | `git checkout 3b0e9f6`, link build/ to an empty folder under /var/cache, `make signoff` (about 170 minutes on 15 cores); it ends by comparing both final databases with runs/base, which R17 matched |
+| 1.2 | not released | Image counters cleared by a 32-bit write and ID 0x43544202, as a metal-only change on 1.1's routed top (eco/) | no: ECO route not converged in run R18; ctb_top_eco not signed off | will be `make signoff` from a clean clone of the release commit: 1.1 first, then the ECO stage |
 
 ## Tools
 
@@ -107,11 +125,12 @@ where they are installed.
     bash .ci/run
 
 It installs pytest and runs `make -j 3 ci LANE_STAGE=place`: the model's tests, sign-off's function
-checks (lock, design, bench, coverage and mutants) at both levels, the flow through placement of both
+checks (lock, design, bench, coverage and mutants) at both levels, sign-off's lock, design and bench
+checks of release 1.2's patched copy (ctb_top_eco, after `make eco-src`), the flow through placement of both
 levels with its landing checks and `signoff run --early` on each placed database (the top placed on
 the placed lane's views, so its figures there are estimates), the project's own checks on
-deliberately bad inputs, and the floorplan and scan target check. It took 16 min 39 s on commit
-5020c08 on an otherwise idle machine, 15 min 33 s on commit ba96712 beside the release run of 1.1,
+deliberately bad inputs, and the floorplan and scan target check. It took 12 min 25 s on commit
+1868c2e beside ECO route attempts, 16 min 39 s on commit 5020c08 on an otherwise idle machine, 15 min 33 s on commit ba96712 beside the release run of 1.1,
 12 min 21 s on commit 1ba14cf beside one flow build, 25 min 46 s on commit ba0d281 beside three, and
 15 min 48 s on commit bc8fec6.
 
@@ -126,6 +145,7 @@ deliberately bad inputs, and the floorplan and scan target check. It took 16 min
 | constraints/ | SDC per level and mode |
 | formal/ | Proof of the handshake data across clk_core and hclk, and of the lane mutant's equivalence |
 | flow/ | Technology set-up and one script per flow stage |
+| eco/ | Release 1.2: the patches to the frozen RTL, bench, model and specification (eco/patches), and the ECO stage's scripts (netlist reading, patch, route, route check, splice, final, timing, masks, skew change) |
 | scripts/ | The project's own checks beside sign-off |
 | signoff/ | Sign-off configurations, the specification's limits, and the pending misses |
 | doc/ | Specification, interface description, integration notes, flow baseline, design review |
@@ -137,7 +157,11 @@ deliberately bad inputs, and the floorplan and scan target check. It took 16 min
 | --- | --- |
 | `make place` | Synthesis, floorplan and placement of both levels |
 | `make gds` | Both levels to GDS |
-| `make signoff` | From a clean build folder: every level to GDS, the hand-off views, the pictures, the sign-off runs of both levels (recorded, then with the release bars), the project's own checks and the base digest comparison |
+| `make signoff` | From a clean build folder: every level to GDS, the hand-off views, the pictures, release 1.2's ECO stage with its views and timing, the base digest comparison, the sign-off runs of ctb_lane, ctb_top and ctb_top_eco (recorded, then with the release bars) and the project's own checks on each release's final top |
+| `make eco-src` | Release 1.2's patched copy under build/eco/src (eco/patches applied in order) and its design description |
+| `make eco-synth` | The patched RTL resynthesised by flow/synth.tcl (files.synth of ctb_top_eco) |
+| `make eco` | The ECO stage on release 1.1's final top: base digest comparison, netlist reading, patch, ECO route with its check (one attempt a session), final database, extraction and GDS in build/ctb_top_eco |
+| `make eco-views eco-timing eco-checks` | The ECO'd top's hand-off views (build/handoff_eco), slack before and after in both modes at every corner, and the own checks on it |
 | `make views-handoff` | The hand-off views of the top: GDS, LEF, Liberty at SS, TT and FF, netlists and SPEF of both levels per corner, stand-alone SDC per mode and corner with its check |
 | `make pictures` | runs/final_ctb_top.png and runs/final_ctb_lane.png |
 | `make ci` | The landing checks |
