@@ -90,6 +90,14 @@ proc hold_net {net} {
             set via [$shape getVia]
           }
           odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+          foreach via_box [$via getBoxes] {
+            set via_layer [$via_box getTechLayer]
+            if {$via_layer ne "NULL" && [$via_layer getName] in {M2 M3}} {
+              lappend ::held_shapes([$via_layer getName]) [list [expr {[$point getX] + [$via_box xMin]}] \
+                [expr {[$point getY] + [$via_box yMin]}] [expr {[$point getX] + [$via_box xMax]}] \
+                [expr {[$point getY] + [$via_box yMax]}]]
+            }
+          }
         } else {
           set box [$shape getBox]
           odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
@@ -197,8 +205,8 @@ puts "route: [llength $blockages] routing blockages beside held clock wires in t
 set_routing_layers -signal $bottom-$top
 
 # The router holds new wires to the spacing of blockages, but not to the corner spacing of special
-# wiring (run R18). Each held wire on M2 and M3 that meets a guide of a routed net is copied as a
-# blockage of its own shape, so that the new wires keep every rule to it.
+# wiring (run R18). Each held wire and via pad on M2 and M3 that meets a guide of a routed net is
+# copied as a blockage of its own shape, so that the new wires keep every rule to it.
 proc copy_held_shapes {} {
   global changed block tech_db held_shapes
   set gcell 570
