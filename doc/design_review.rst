@@ -213,16 +213,15 @@ DR-27   A registered clear, or any spare    High      No register in the RTL pat
 ======  ==================================  ========  ==================================  ===========================  ==========
 
 State after run R18, a trial of the ECO stage on release 1.1's build (runs/r18_eco_trial.rst); all
-three stay open until release 1.2's release run. DR-25: the bench runs unpacker_faults and
-short_lines check the refused byte, halfword and unaligned writes and the clear on the patched RTL
-(sign-off's bench, 16 of 16, also in CI), and sign-off's gate-level check passed all twelve runs on
-the netlist of R18's first routed ECO top (24 of 24). DR-26: eco/route.tcl puts the blockages beside
-the held clock wires; on that top the flat register skew of clk_core was 62.3 ps at SS, unchanged
-from release 1.1, no register moved by more than 0.34 ps, and the leaf nets that moved most are
-listed in the record. DR-27: the patch adds no register and uses no spare flop; on that top
-sign-off's equiv and [frozen] clock_tree passed. The clear's path report (eco/timing.tcl) was not
-made on an ECO'd top that passes, and that top failed routing and drc on corner spacing (record,
-section 3), so no finding is closed.
+three stay open until release 1.2's release run, which was not run. On R18's converged ECO top:
+DR-25: the bench runs unpacker_faults and short_lines check the refused byte, halfword and unaligned
+writes and the clear on the patched RTL (sign-off's bench, 16 of 16, also in CI), and sign-off's
+gate-level check passed all twelve runs on the ECO'd netlist (24 of 24). DR-26: eco/route.tcl puts
+the blockages beside the held clock wires; the flat register skew of clk_core was 62.3 ps at SS,
+unchanged from release 1.1, no register moved by more than 0.41 ps, and the leaf nets that moved
+most are listed in the record. DR-27: the patch adds no register and uses no spare flop; sign-off's
+equiv and [frozen] clock_tree passed, and the clear's path to the 128 counter bits has +413.2 ps of
+setup at SS and +116.3 ps of hold at FF on the ECO'd extraction (eco/timing.tcl).
 
 5. State at release 1.0
 =======================

@@ -160,6 +160,7 @@ $(ECO_ROOT)/build/ctb_top: | $(ECO_SRC)/design.json
 	ln -s ../../../tech $(ECO_ROOT)/build/tech
 	ln -s ../../../ctb_lane $(ECO_ROOT)/build/ctb_lane
 	ln -s ../../../ctb_top_eco $(ECO_ROOT)/build/ctb_top
+	ln -s ../.. $(ECO_ROOT)/build/eco
 
 ECO_HANDOFF := $(B)/handoff_eco
 

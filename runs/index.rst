@@ -16,7 +16,9 @@ measured estimates only. Run R12 is release 1.0. Run R13 rebuilt release 1.0's l
 the step that does not repeat; its rows are build A, which repeated the failed rebuild. Run R14 ran on
 a copy of R12's routed lane with planted misses. Run R15 is the first build of the release 1.1 flow
 (build A of its record). Run R16 took R15's tree-stage top (build C) on to GDS with the global-route
-stage of 8f3a5bf, in a scratch clone. Run R17 is release 1.1.
+stage of 8f3a5bf, in a scratch clone. Run R17 is release 1.1. Run R18 is the trial of release 1.2's ECO
+stage on a copy of R17's build: its first routed ECO top (scripts of 4ecbec4, 20 corner spacing errors
+in sign-off's drc) and its converged one (route of e584998).
 
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================
 Run    Commit    Level     Stage       WNS (ps)    TNS (ps)   Hold      Overflow  DRC    Area       Record
@@ -83,4 +85,6 @@ R17    3b0e9f6   ctb_top   route       +64.2       0          +5.1      0       
 R17    3b0e9f6   ctb_top   sign-off    +65.8       0          +5.1      0         0      5,008.4    r17_release_1_1.rst
 R18    4ecbec4   ctb_top   eco route   \-          \-         \-        \-        0      \-         r18_eco_trial.rst
 R18    4ecbec4   ctb_top   sign-off    +67.4       0          +5.0      0         20     5,008.4    r18_eco_trial.rst
+R18    e584998   ctb_top   eco route   \-          \-         \-        \-        0      \-         r18_eco_trial.rst
+R18    e584998   ctb_top   sign-off    +59.5       0          +5.0      0         0      5,008.4    r18_eco_trial.rst
 =====  ========  ========  ==========  ==========  =========  ========  ========  =====  =========  =====================================

@@ -12,7 +12,9 @@ committed base digest, and the scripts of this repository as they stood at each 
 c34ac9b to 1868c2e). It is a trial, not the release run: the steps were started by hand in the
 order that make runs them, and the ECO route's attempts were run by a shell loop of the same steps
 as eco.mk's, while eco/route.tcl and eco/route_check.tcl were still being corrected between
-attempts (section 4). The release run, `make signoff` unattended from a clean clone, was not run.
+attempts (section 4). The release run, `make signoff` unattended from a clean clone, was not run. Report excerpts:
+runs/r18_eco_reports.txt (netlist reading, patch, masks, route check, timing, skew, own checks) and
+runs/r18_top_eco_signoff.txt.
 
 1. Reading of release 1.1's netlist
 ===================================
@@ -119,15 +121,21 @@ Attempts  Found                                                 Answer (and the 
 11        0 markers, 0 check violations; but net1366, routed    A held net with a wire above M5 is never routed
           again at a marker, had wires on M6: M6 and VIA56      again (from attempt 12)
           changed
-12 to 15  1, 1, 1 and 4 check violations or markers, each       Answered; the attempts went on
-          answered
+12 to 17  1, 1, 1, 4 and 1 check violations or markers, each    Answered. Attempt 16 ended in an error at its end
+          answered                                              (its script had been edited while it ran, to copy
+                                                                held via pads too) and was run again as 17
+18        0 markers, 0 check violations between routed and      Converged
+          held nets
 ========  ====================================================  ====================================================
 
-At the end of this session attempt 16 was running, after attempt 15 had 0 markers and 4 check
-violations (corner spacing on M2 and M3 between nets routed again and held nets). The route has not
-converged: each answer lets the router move, and a net that is routed again can meet another held
-wire. 64 nets were routed in attempt 15, 35 of them the patch's changed nets and 29 held nets routed
-again; no clock net was routed again.
+Attempt 18 routed 66 nets: the patch's 35 changed nets and 31 held nets routed again (none a clock
+net, none with a wire above M5); 65 of them have new wiring, one kept its old route. The router's
+check on the spliced top then found no violation that names a routed net; it reports 50 violations
+that name none, release 1.1's own (sign-off's routing and drc checks pass release 1.1 and did not
+flag them), and 4 on one routed net each at a pin (an end-of-line keep-out on M3 and a minimum
+width on M3), which it leaves (section 5). eco/masks.py on release 1.1's final DEF and the ECO'd
+one: components, special nets and pins unchanged; wiring changed on M1 to M5 and VIA12 to VIA45,
+and on no layer above (M6, VIA56 and up unchanged).
 
 4. Sign-off trial of the first spliced top
 ==========================================
@@ -157,13 +165,67 @@ leaves behind u_regs.g_stream[1].u_pending's clock gate (+0.27 to +0.34 ps) and 
 (-0.31 ps), beside the changed nets. The spliced tops of later attempts were not signed off, and
 the flat timing, scan, reset, utilization, SLVT and spare checks were not run on an ECO'd top.
 
-5. Not run, and open
+5. The converged top
 ====================
 
-- The ECO route did not converge in this session (section 3); ctb_top_eco is not signed off.
-- The release run of 1.2 (`make signoff` unattended from a clean clone, --release at every
-  configuration) was not run; the ECO stage has not run by make from release 1.1's build to its end.
-- eco/timing.tcl ran on release 1.1's top only (both modes, SS, TT and FF); the ECO'd top's table,
-  hand-off views (make eco-views) and the clear's path report were not made on an ECO'd top that
-  passes.
+eco/final.tcl read the spliced DEF of attempt 18 back, restored placement status and dont_touch,
+and wrote the final database, netlist and one extraction a corner; flow/stream.py wrote its GDS. The
+base digest check passed on the ECO'd final database (604,520 instances and 317 pins unchanged
+against runs/base/ctb_top.base.gz). Picture: runs/final_ctb_top_eco.png (flow/layout_map.py).
+
+Slack before and after, from eco/timing.tcl, one session a mode and corner on each top's own
+extraction (ps; build/ctb_top_eco/reports/timing_table.txt holds every corner):
+
+============  ====================================  ============  ==========  ========
+Mode, corner  Figure                                Release 1.1   ECO'd top   Change
+============  ====================================  ============  ==========  ========
+func SS       worst setup                           +65.8         +59.5       -6.3
+func FF       worst hold                            +5.1          +5.0        -0.1
+func SS       setup into the 128 counter bits       +407.9        +412.5      +4.6
+func FF       hold into the 128 counter bits        +49.2         +49.2       0.0
+func SS       setup into the read data bits 0, 1    +404.0        +303.7      -100.3
+func FF       hold into the read data bits 0, 1     +39.0         +60.2       +21.2
+func SS       the clear's path, setup               \-            +413.2
+func FF       the clear's path, hold                \-            +116.3
+shift SS      worst setup                           +1,025.9      +1,025.9    0.0
+shift FF      worst hold                            +6.6          +6.6        0.0
+============  ====================================  ============  ==========  ========
+
+The read data bits lose 100.3 ps at SS to the two gates of the ID patch and keep 303.7 ps. The clear
+reaches the counters through the decode nets, one OAI22x1 and one INVx2, with +413.2 ps of setup at
+SS and +116.3 ps of hold at FF (build/ctb_top_eco/reports/clear_path.*.txt). The worst setup path of
+the top moved by -6.3 ps and keeps +59.5 ps.
+
+The project's own checks on the ECO'd top, in the work folder whose build/ctb_top is the ECO'd top
+and whose rtl/ is the patched copy: utilization 52.2% with the lane box at 67.2%; SLVT 2.3% flat;
+flat register skew of clk_core 62.3 ps at SS (limit 62.5 ps), as release 1.1; flat timing with the
+four lanes setup +58.1 ps and hold +5.0 ps (release 1.1: +64.7 and +5.1); scan shift through all 16
+chains, 0 mismatches; four-state reset on the patched RTL and on both netlists, 0 registers without
+reset. The reset checks first failed to run (the work folder had no build/eco for the patched
+copy's paths); the link was added to eco/eco.mk and they were run again. eco/skew_diff.py: the skew
+is 62.3 ps at SS and 37.1 ps at FF before and after; no register moved by more than 0.41 ps at SS;
+the leaf nets that moved most are clknet_leaf_163_clk_core_regs (-0.39 ps on the mean of its 8
+registers) and leaves behind u_regs.g_stream[1].u_pending's clock gate (-0.34 to -0.35 ps) and
+u_slot's (+0.28 to +0.29 ps), beside the changed nets (build/ctb_top_eco/reports/skew_diff.SS.txt).
+
+Sign-off: `signoff run signoff/ctb_top_eco.toml -j 8 --record` on this top gives SIGNOFF PASS
+ctb_top_eco, 30 checks passed (20 min 41 s), with antenna (no rules in the kit), rebuilt and faults not
+applicable, and record not applicable on this first recorded run; its figures are the ctb_top_eco
+rows of runs/signoff.csv, and runs/r18_top_eco_signoff.txt is the log's verdict lines. frozen 13 of
+13 (cells added, removed, resized and moved 0, 64 nets rerouted), routing 5 of 5 and drc 3 of 3 (the
+deck on 125 of 624 windows, as for the top), equiv and rtl 6 of 6, bench 16 of 16 and gatesim 24 of
+24, mutants, slack 36 of 36 (setup +59.5 ps at SS, hold +5.0 ps at FF, +14.4 ps at SS), IR drop
+0.425%, power 61.88 mW, port skew 18.7 ps, die 59,257 um2, levels and goals. The pending rows that
+this session had listed for ctb_top_eco (routing, drc, record) were removed before this run, since
+sign-off fails a row under which nothing fails. --release was not run.
+
+6. Not run, and open
+====================
+
+- ctb_top_eco with --release, and the release run of 1.2 (`make signoff` unattended from a clean clone, --release at every
+  configuration) was not run, and the ECO stage has not run by make from release 1.1's build to its
+  end: how many route attempts a build from scratch takes is not known. eco.mk allows 16.
+- The ECO'd top's hand-off views (make eco-views) were not made.
+- The router's check left 4 violations on one routed net each at a pin (section 3); sign-off's
+  routing and drc checks passed that top.
 - The integration notes' clock and port tables keep R12's figures.

@@ -13,7 +13,8 @@ The picture is the final top of release 1.1 (run R17, commit 3b0e9f6), drawn by 
 from its final database: the four lane blocks along the north edge, the two frame queues in the east
 column and the top's units in the south channel, each standard cell coloured by its unit, fill and
 taps left out. Its 35 spare groups are the short black marks, 25 of them in the east third.
-runs/final_ctb_lane.png is the lane of the same run, final, with its 7 groups, and
+runs/final_ctb_top_eco.png is the ECO'd top of trial run R18 (release 1.2 in progress, scripts at
+commit e584998), drawn the same way. runs/final_ctb_lane.png is the lane of R17, final, with its 7 groups, and
 runs/route_ctb_top.png the routed top of run R15 (build A, commit 7fa61fa brought to f036d65).
 
 ## State
@@ -29,14 +30,18 @@ write and reads ID 0x43544202 (doc/interface.rst, section 3.4), made as a metal-
 release 1.1's routed top: patches in eco/patches applied to a copy under build/eco, and the ECO stage
 of eco/eco.mk (`make eco`), which rewires 16 spare cells, routes only the changed nets with every
 other wire held, and builds the ECO'd top's views. Its trial, run R18 on a copy of R17's build
-(runs/r18_eco_trial.rst), is not closed. The patch (16 spares in six groups of the register file's
-region, 130 pins moved, no instance added, removed, resized or moved) passed sign-off's frozen (base
-layers, pins, outline, clock tree, V5 to M9 unchanged), equiv, rtl, bench and gate-level checks on
-its first routed top, with setup +67.4 ps and hold +5.0 ps and the flat register skew at 62.3 ps as
-in 1.1, but that top failed routing and drc on 20 corner spacing errors between new and held wires.
-The ECO route's check and answers for them were added; the route had not converged after 15
-attempts, so `ctb_top_eco` is not signed off, and `make signoff`'s ECO steps are not yet known to
-pass. The release run of 1.2 was not run.
+(runs/r18_eco_trial.rst, scripts at commit e584998), gives SIGNOFF PASS at ctb_top_eco with --record (30
+checks, 20 min 41 s):
+16 spares in six groups of the register file's region rewired, 130 pins moved, no instance added,
+removed, resized or moved, base layers, pins, outline, clock tree and V5 to M9 unchanged, masks
+changed M1 to M5 and VIA12 to VIA45. The ECO route converged in its 18th attempt, with 31 held nets
+routed again beside the 35 changed ones. Setup +59.5 ps at SS and hold +5.0 ps at FF (1.1: +65.8,
++5.1); the clear reaches the 128 counter bits with +413.2 ps at SS and +116.3 ps of hold at FF; the
+flat register skew stays 62.3 ps at SS; IR drop 0.425%, power 61.88 mW. The own checks pass on the
+ECO'd top (utilization, SLVT, clock skew, flat timing +58.1/+5.0 ps, scan shift, four-state reset).
+R18 is a trial: its route attempts were run by a shell loop
+while the route's answers were still being written, and the release run of 1.2 (`make signoff`
+from a clean clone, --release at every configuration) was not run, so release 1.2 is not signed off.
 
 Release 1.1 carries spare-cell groups in both levels (specification, section 9.9), a flow that
 repeats build for build, repair of DRC markers left by the detailed router, a second hold repair at
@@ -76,9 +81,9 @@ signoff` ends with that one failed check, as at release 1.0; an ECO reroute on t
 keeps the clock wires (on R15's routed top the ECO stage's reroute stopped twice on DRT-1231 at scan
 enable pins, run R16; left to release 1.2, design review DR-24); one-sided estimates where the SRAMs
 have typical-only views. The flat register skew meets its own 5% limit by 0.2 ps (62.3 ps at SS).
-Release 1.2: the ECO route's convergence (R18), sign-off of ctb_top_eco with --record and
---release (signoff/pending), the release run, the ECO'd top's own checks and hand-off views, and
-the integration notes' clock and port tables at the release's figures (still R12's).
+Release 1.2: the release run (make signoff from a clean clone, which also shows how many route
+attempts a build from scratch takes), ctb_top_eco with --release, the ECO'd top's hand-off views,
+and the integration notes' clock and port tables at the release's figures (still R12's).
 
 The table gives each target of the requirements against the figures of release 1.1 (run R17, commit
 3b0e9f6), with release 1.0's (run R12) where they differ (records in runs/, table in runs/index.rst,
@@ -111,7 +116,7 @@ sign-off figures in runs/signoff.csv).
 | --- | --- | --- | --- | --- |
 | 1.0 | e552f26 (built at bc8fec6, run R12) | First release: both levels at 800 MHz, hand-off views and notes | yes, SIGNOFF PASS at both levels, layer RC share pending | `git checkout e552f26`, link build/ to an empty folder, `make signoff`. It does not repeat exactly: optimize_mirroring in the tree stage varies from run to run, so a rebuild differs from R12's databases and may stop at the route stage on a marker (run R13); R12's databases were not kept |
 | 1.1 | 3b0e9f6 (run R17) | Spare cells in both levels, mirror_cells in place of optimize_mirroring, marker repair, a second hold repair on the top's input port nets at global route, Liberty clock tree paths from the registers, reset check on the netlists, mutant proof, ECO shown on planted misses, base digest of both levels | yes, SIGNOFF PASS at both levels with --record and --release, layer RC share pending | `git checkout 3b0e9f6`, link build/ to an empty folder under /var/cache, `make signoff` (about 170 minutes on 15 cores); it ends by comparing both final databases with runs/base, which R17 matched |
-| 1.2 | not released | Image counters cleared by a 32-bit write and ID 0x43544202, as a metal-only change on 1.1's routed top (eco/) | no: ECO route not converged in run R18; ctb_top_eco not signed off | will be `make signoff` from a clean clone of the release commit: 1.1 first, then the ECO stage |
+| 1.2 | not released | Image counters cleared by a 32-bit write and ID 0x43544202, as a metal-only change on 1.1's routed top (eco/) | no: trial run R18 only (ctb_top_eco with --record); release run not run | will be `make signoff` from a clean clone of the release commit: 1.1 first, then the ECO stage |
 
 ## Tools
 
@@ -129,8 +134,8 @@ checks (lock, design, bench, coverage and mutants) at both levels, sign-off's lo
 checks of release 1.2's patched copy (ctb_top_eco, after `make eco-src`), the flow through placement of both
 levels with its landing checks and `signoff run --early` on each placed database (the top placed on
 the placed lane's views, so its figures there are estimates), the project's own checks on
-deliberately bad inputs, and the floorplan and scan target check. It took 12 min 25 s on commit
-1868c2e beside ECO route attempts, 16 min 39 s on commit 5020c08 on an otherwise idle machine, 15 min 33 s on commit ba96712 beside the release run of 1.1,
+deliberately bad inputs, and the floorplan and scan target check. It took 13 min 37 s on commit
+e584998 beside ECO route attempts, 16 min 39 s on commit 5020c08 on an otherwise idle machine, 15 min 33 s on commit ba96712 beside the release run of 1.1,
 12 min 21 s on commit 1ba14cf beside one flow build, 25 min 46 s on commit ba0d281 beside three, and
 15 min 48 s on commit bc8fec6.
 
