@@ -1,0 +1,1 @@
+ctb_lane.v: stand-in for the hand-off files table test

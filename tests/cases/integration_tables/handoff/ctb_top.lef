@@ -1,0 +1,1 @@
+ctb_top.lef: stand-in for the hand-off files table test

@@ -1,0 +1,46 @@
+# ---------------------------------------------------------------------------
+# ctb_top.shift.TT.sdc : hand-off constraints, TT corner
+# ---------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival at the registers. Every port delay below is its budget
+# moved by the clock arrival at the register nearest that mean.
+#
+# Clock      Mean arrival    Early     Late  Reference register clock pin
+# clk_core        315.000  302.000  328.000  u_regs.slot[0]$_DFF_P_/CLK
+# hclk             66.500   65.500   67.500  u_ahb_bridge.xfer_address[5]$_DFFE_PP_/CLK
+
+set_units -time ps -capacitance fF
+
+create_clock -name clk_core -period 10000 [get_ports {clk_core}]
+create_clock -name hclk -period 10000 [get_ports {hclk}]
+
+set_case_analysis 1 [get_ports {scan_en}]
+set_case_analysis 1 [get_ports {test_mode}]
+set_case_analysis 1 [get_ports {hresetn rst_core_n}]
+
+# Tester budget on clk_core
+# clk_core budget 3000 ps, late arrival 328.000 ps
+set_input_delay -clock clk_core -max 3328.000 [get_ports {mac_tready ptp_time_ns[*] scan_in[0] \
+    scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] sen0_crc_error sen0_data[*] sen0_frame_end sen0_frame_start sen0_keep[*] sen0_line_end sen0_valid sen1_crc_error sen1_data[*] sen1_frame_end sen1_frame_start sen1_keep[*] sen1_line_end sen1_valid}]
+# clk_core budget 0 ps, early arrival 302.000 ps
+set_input_delay -clock clk_core -min 302.000 [get_ports {mac_tready ptp_time_ns[*] scan_in[0] \
+    scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] sen0_crc_error sen0_data[*] sen0_frame_end sen0_frame_start sen0_keep[*] sen0_line_end sen0_valid sen1_crc_error sen1_data[*] sen1_frame_end sen1_frame_start sen1_keep[*] sen1_line_end sen1_valid}]
+# clk_core budget 3000 ps, late arrival 328.000 ps
+set_output_delay -clock clk_core -max 2672.000 [get_ports {mac_tdata[*] mac_tkeep[*] mac_tlast \
+    mac_tvalid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] sen0_ready sen1_ready}]
+# clk_core budget 0 ps, early arrival 302.000 ps
+set_output_delay -clock clk_core -min -302.000 [get_ports {mac_tdata[*] mac_tkeep[*] mac_tlast \
+    mac_tvalid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] sen0_ready sen1_ready}]
+
+# Tester budget on hclk
+# hclk budget 3000 ps, late arrival 67.500 ps
+set_input_delay -clock hclk -max 3067.500 [get_ports {ahb_addr[*] ahb_ready ahb_sel ahb_size[*] \
+    ahb_trans[*] ahb_wdata[*] ahb_write scan_in[15]}]
+# hclk budget 0 ps, early arrival 65.500 ps
+set_input_delay -clock hclk -min 65.500 [get_ports {ahb_addr[*] ahb_ready ahb_sel ahb_size[*] \
+    ahb_trans[*] ahb_wdata[*] ahb_write scan_in[15]}]
+# hclk budget 3000 ps, late arrival 67.500 ps
+set_output_delay -clock hclk -max 2932.500 [get_ports {ahb_rdata[*] ahb_readyout ahb_resp scan_out[15]}]
+# hclk budget 0 ps, early arrival 65.500 ps
+set_output_delay -clock hclk -min -65.500 [get_ports {ahb_rdata[*] ahb_readyout ahb_resp scan_out[15]}]
+
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks {clk_core}] -to [get_pins {u_ahb_bridge.u_sync.stage1[0]$_DFF_P_/D}]
