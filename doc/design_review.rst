@@ -6,10 +6,10 @@
 Perovskite-CTB design review
 ============================
 
-The block's plan was reviewed against the requirements before any design work. Each finding was shown
-with a concrete case worked through the plan, by area, timing budget or the design's own hazards. The
-plan and the specification (Perovskite-CTB camera transmit bridge) were corrected for every finding,
-and no requirement was eased.
+The block's plan was reviewed against the requirements before any design work. Each finding was
+shown with a concrete case worked through the plan, by area, timing budget or the design's own
+hazards. The plan and the specification (Perovskite-CTB camera transmit bridge) were corrected for
+every finding, and no requirement was eased.
 
 1. Findings
 ===========
@@ -163,16 +163,16 @@ DR-22   A uniform grid of weak spares       Medium    Non-xp mix; groups in prop
         arbiter: up to 44 gates against               the top's east third (CTB-SP-04)
         one NAND4xp25 a group, whose
         output reaches about 80 um
-DR-23   Counter saturation cannot be        Medium    The 1.2 change is a clear by        The bench run that checks    open until
-        tested: 0xFFFFFFFF needs 2^32                 register write, testable in an      the clear, at RTL and on     release 1.2
-        images, and the bench may not                 existing run (architecture plan,    the final netlists
+DR-23   Counter saturation cannot be        Medium    The 1.2 change is a clear by        The bench run that checks    closed
+        tested: 0xFFFFFFFF needs 2^32                 register write, testable in an      the clear, at RTL and on
+        images, and the bench may not                 existing run (architecture plan,    the final netlists (R19)
         reach inside the design                       section 10.2)
-DR-24   The metal-only proof is held to a   High      A base digest of each level at      Digest of 1.1 committed and  base: closed;
-        rebuild, not to the released                  1.1 (runs/base, make                matched by the release       ECO: open until
-        masks: a drifting rebuild gives a             check-base-digest); clock nets      run's second build (R15,     release 1.2
+DR-24   The metal-only proof is held to a   High      A base digest of each level at      Digest of 1.1 committed and  closed
+        rebuild, not to the released                  1.1 (runs/base, make                matched by the release
+        masks: a drifting rebuild gives a             check-base-digest); clock nets      run's second build (R15,
         different base, and the router                held as special nets during the     R16, R17); the 1.2 ECO's
         moves clock trunks                            1.2 ECO route                       comparison and [frozen]
-                                                                                          base_layers
+                                                                                          base_layers (R19)
 ======  ==================================  ========  ==================================  ===========================  ==========
 
 State at release 1.1 (run R17, commit 3b0e9f6). DR-20: the landing check passes on both placed
@@ -181,8 +181,14 @@ register clocked and the spare flops left out (62.3 ps flat at SS), and each own
 non-spare flop left unclocked (tests/checks). DR-21: sign-off's grid and LVS checks pass at both
 levels of the release run, and the landing supply check on both placed levels. DR-22: the inventory
 is in the R15 record, on the routed top; the release run's spares are placed as R15's (equal
-placement databases). DR-24: both levels' digests are committed in runs/base and the release run's final databases
-match them (make check-base-digest in make signoff, R17). DR-23 and the ECO half of DR-24 stay open until release 1.2.
+placement databases). DR-24: both levels' digests are committed in runs/base and the release run's
+final databases match them (make check-base-digest in make signoff, R17). DR-23 and the ECO half of
+DR-24 stayed open until release 1.2, and were closed by its release run R19 (commit 50cb412): DR-23,
+the bench runs unpacker_faults and short_lines clear the counters by register write and check the
+result, on the patched RTL (sign-off's bench, 16 of 16) and on the ECO'd netlist (gatesim, 24 of
+24); DR-24, the rebuilt release 1.1 top matched its digest before the ECO, the ECO'd top keeps it,
+and sign-off's [frozen] check at ctb_top_eco passed 13 of 13 (base layers, pins, outline, clock tree
+and V5 to M9 unchanged), with the clock nets held as special wiring during the ECO route.
 
 4. Fourth review: the metal-only change of release 1.2
 ======================================================
@@ -194,42 +200,43 @@ the following table with the fix taken into the plan and the run or check that c
 ======  ==================================  ========  ==================================  ===========================  ==========
 Tag     Failing case                        Severity  Fix                                 Covered by                   State
 ======  ==================================  ========  ==================================  ===========================  ==========
-DR-25   A clear "of any size" never         High      The clear is a 32-bit aligned       Bench runs unpacker_faults   open until
-        reaches the register file: a byte             write of any data; every other      and short_lines (byte,       release 1.2
+DR-25   A clear "of any size" never         High      The clear is a 32-bit aligned       Bench runs unpacker_faults   closed
+        reaches the register file: a byte             write of any data; every other      and short_lines (byte,
         write to 0x12C gets ERROR from the            size keeps its ERROR response,      halfword and unaligned
         bridge and raises no request                  and IF-RG-01 stands                 writes refused, counter
                                                                                           unchanged), at RTL and on
                                                                                           the ECO'd netlist
-DR-26   Held clock wires lose their         High      In the change's region a routing    Flat clock skew check on     open until
-        double spacing to new wires; the              blockage of one track each side     the ECO'd top, with its      release 1.2
+DR-26   Held clock wires lose their         High      In the change's region a routing    Flat clock skew check on     closed
+        double spacing to new wires; the              blockage of one track each side     the ECO'd top, with its
         coupling adds load to a leaf, and             of every held clock wire            change from release 1.1
         0.2 ps of skew fails the limit                (eco/route.tcl); skew judged
                                                       against its limit
-DR-27   A registered clear, or any spare    High      No register in the RTL patch: the   equiv and [frozen]           open until
-        flop, breaks the 1.2 checks: a new            clear is decoded in the access      clock_tree at ctb_top_eco;   release 1.2
+DR-27   A registered clear, or any spare    High      No register in the RTL patch: the   equiv and [frozen]           closed
+        flop, breaks the 1.2 checks: a new            clear is decoded in the access      clock_tree at ctb_top_eco;
         sink moves the tree, and a flop               cycle from the register file's      the clear's path at SS and
         off the chains fails the scan                 access registers; the path to the   FF on the ECO'd extraction
         shift check                                   128 counter bits is timed           (eco/timing.tcl)
 ======  ==================================  ========  ==================================  ===========================  ==========
 
-State after run R18, a trial of the ECO stage on release 1.1's build (runs/r18_eco_trial.rst); all
-three stay open until release 1.2's release run, which was not run. On R18's converged ECO top:
+State at release 1.2 (run R19, commit 50cb412; runs/r19_release_1_2.rst): all three are closed.
 DR-25: the bench runs unpacker_faults and short_lines check the refused byte, halfword and unaligned
 writes and the clear on the patched RTL (sign-off's bench, 16 of 16, also in CI), and sign-off's
 gate-level check passed all twelve runs on the ECO'd netlist (24 of 24). DR-26: eco/route.tcl puts
-the blockages beside the held clock wires; the flat register skew of clk_core was 62.3 ps at SS,
-unchanged from release 1.1, no register moved by more than 0.41 ps, and the leaf nets that moved
-most are listed in the record. DR-27: the patch adds no register and uses no spare flop; sign-off's
-equiv and [frozen] clock_tree passed, and the clear's path to the 128 counter bits has +413.2 ps of
-setup at SS and +116.3 ps of hold at FF on the ECO'd extraction (eco/timing.tcl).
+the blockages beside the held clock wires (9,743 in the change's region); the flat register skew of
+clk_core is 62.3 ps at SS and 37.1 ps at FF before and after, within the 62.5 ps limit, no register
+moved by more than 0.41 ps, and the leaf nets that moved most are listed in the record. DR-27: the
+patch adds no register and uses no spare flop; sign-off's equiv and [frozen] clock_tree passed at
+ctb_top_eco, and the clear's path to the 128 counter bits has +413.2 ps of setup at SS and +116.3 ps
+of hold at FF on the ECO'd extraction (eco/timing.tcl). The same figures were first seen on the
+trial run R18 (runs/r18_eco_trial.rst), whose ECO'd database R19's equals byte for byte.
 
 5. State at release 1.0
 =======================
 
 Every covering run of both tables passes on the RTL of commit a900867, which release 1.0 (commit
 bc8fec6, run R12) keeps unchanged: sign-off's design and bench checks pass at ctb_top and ctb_lane,
-and its gate-level check passes every run on the final netlists of both levels, the directed cases of
-DR-14 to DR-19 among them. The handshake data across clk_core and hclk that DR-16 and DR-18 concern
-is also covered by the crossing proof and its assertions in all twelve bench runs (make checks). The
-utilization check of DR-09 passes with 51.9% flat and a lane box used to 66.9% (run R12). Every
-finding but DR-11, which does not apply, is therefore closed.
+and its gate-level check passes every run on the final netlists of both levels, the directed cases
+of DR-14 to DR-19 among them. The handshake data across clk_core and hclk that DR-16 and DR-18
+concern is also covered by the crossing proof and its assertions in all twelve bench runs (make
+checks). The utilization check of DR-09 passes with 51.9% flat and a lane box used to 66.9% (run
+R12). Every finding but DR-11, which does not apply, is therefore closed.

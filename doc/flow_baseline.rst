@@ -850,6 +850,8 @@ cleared of blockages, 31 held nets routed again and 29 places blocked for the ro
 eco/route_seed.tcl, which `make eco-route-seed RUN=name` writes from the state after a converged
 route (R18's in the committed file). Starting from no answers was set aside: a rebuild of release
 1.1's top is the same database, so the answers of a converged route apply again, and each attempt
-costs about 7 to 12 minutes. Seeded, on run R18's patched DEF of R17's build, the first attempt routed the same 66 nets and
-gave R18's spliced DEF byte for byte in 7 minutes (commit 50cb412). Any marker that remains is
-answered by further attempts as before.
+costs about 7 to 12 minutes. Seeded, on run R18's patched DEF of R17's build, the first attempt
+routed the same 66 nets and gave R18's spliced DEF byte for byte in 7 minutes (commit 50cb412), and
+the release run R19 of a clean clone did the same at its first attempt (5 min 7 s). Any marker that
+remains is answered by further attempts as before. From no answers, convergence within the 16
+attempts that the loop allows has not been shown: R18 took 18 while the answers were being written.

@@ -18,12 +18,17 @@ from the RTL frozen at commit a900867 and the flow of commit 180f59a, streamed t
 of commit 6049559, and gave SIGNOFF PASS at both levels. The release run R12 built both levels with
 make signoff from commit bc8fec6 in a clean clone, and its figures replace R08's wherever R12
 measured them. Release 1.1 (run R17, commit 3b0e9f6, the same RTL with spare cells in both levels)
-was built the same way; the block table below gives its figures where R17 gives them, and the
-figures that carry R12 or R08 were not measured again for 1.1: the hand-off files of 1.1 are written
-by the same scripts from R17's databases, so their clock and port figures differ from those tables
-by what the rebuilt trees and repairs changed (for example the flat register skew at SS, 62.3 ps in
-R17 against 56.2 ps in R12). Figures that rest on the SRAMs' typical views or on the lanes' abstract
-are estimates, and are marked so.
+was built the same way. Release 1.2 (run R19, commit 50cb412) is release 1.1's routed top with a
+change in metal only: the image counters are cleared by a 32-bit register write and the ID reads
+0x43544202 (Perovskite-CTB interface, section 3.4). Its lanes are release 1.1's; at the top, 16
+spare cells are rewired and 66 nets routed again, and every cell, pin, the outline and the clock
+tree are release 1.1's. R19 built release 1.1 and then the ECO'd top with make signoff from commit
+50cb412 in a clean clone. The clock, port and hand-off tables of sections 2.2, 2.3, 5 and 12 give
+R19's figures of the ECO'd top, as `make integration-tables RUN=R19` (scripts/integration_tables.py)
+printed them from R19's build folder after make signoff, and the block table gives R19's figures
+where R19 measured them. Figures that carry R17, R12 or R08 were not measured again for release
+1.2. Figures
+that rest on the SRAMs' typical views or on the lanes' abstract are estimates, and are marked so.
 
 1. Block
 ========
@@ -40,17 +45,19 @@ SRAM macros                 4 line buffers and 4 context tables inside the lanes
                             frame queues at the top
 Placed cells                31,363 at the top, 7,793 in each lane (final stage          R17
                             reports), spare cells included: 35 groups of 17 at the
-                            top, 7 in each lane
-Utilization                 52.2% flat (cells of both levels and the SRAMs over the     R17
+                            top, 7 in each lane; release 1.2 adds or removes none
+                            and uses 16 of the top's spare cells
+Utilization                 52.2% flat (cells of both levels and the SRAMs over the     R19
                             top's core), 67.2% inside the lane box
 Supply                      VDD and VSS, pins on M8, no power domains                   R08
 Metal used                  M1 to M8. Signals on M2 to M7, supply on M1, M2 and M5 to   R08
                             M8
 Signal pins                 315 (84 west, 156 south, 75 east, none north)               R12
-Setup slack, SS             +65.8 ps in sign-off, lanes by their views (estimate),      R17
-                            +64.7 ps flat
-Hold slack, FF              +5.1 ps in sign-off and flat                                R17
-Sign-off                    SIGNOFF PASS at ctb_lane (27 checks) and ctb_top (29)       R17
+Setup slack, SS             +59.5 ps in sign-off, lanes by their views (estimate),      R19
+                            +58.1 ps flat (release 1.1: +65.8 and +64.7 ps)
+Hold slack, FF              +5.0 ps in sign-off and flat (release 1.1: +5.1 ps)         R19
+Sign-off                    SIGNOFF PASS at ctb_lane (27 checks), ctb_top_eco (30)      R19
+                            and release 1.1's ctb_top (29), each also with --release
 ==========================  ==========================================================  =====
 
 2. Clocks, modes and insertion delay
@@ -90,114 +97,122 @@ synchroniser, is bounded by set_max_delay 1.25 ns with -ignore_clock_latency and
 2.2 Insertion delay
 -------------------
 
-The insertion delay of clk_core, from the input of the SDC's port driver (BUFx2_ASAP7_75t_R) in front
-of the clock pin to its sinks, is given in the following table (ps, R12). The project's clock check
-measured it at SS and FF on the flat design of both final netlists with each level's extraction,
-one corner a session in OpenSTA, with the func SDC, midway between the early and late arrival of the
-rising edge. The TT column comes from one further session of the same flat timing script at TT on the
-same netlists and extraction, outside make checks. Every lane register is timed inside its lane
-instance, so the lanes' figures do not rest on their abstract. The SRAM clock pins load the tree
-through their typical views, and their rows are estimates.
+The insertion delay of clk_core, from the input of the SDC's port driver (BUFx2_ASAP7_75t_R) in
+front of the clock pin to its sinks, is given in the following table (ps, R19). The project's clock
+check measured it at SS and FF on the flat design of both final netlists with each level's
+extraction, one corner a session in OpenSTA, with the func SDC, midway between the early and late
+arrival of the rising edge. The TT column comes from one further session of the same flat timing
+script at TT on the same netlists and extraction, which scripts/integration_tables.py runs outside
+make checks. Every lane register is timed inside its lane instance, so the lanes' figures do not
+rest on their abstract. The SRAM clock pins load the tree through their typical views, and their
+rows are estimates.
 
 =======================================  ================  ================  ================
 Sinks                                    SS                TT                FF
 =======================================  ================  ================  ================
-Top registers (7,318), min to max        410.4 to 456.4    291.8 to 329.5    222.1 to 256.2
-Top registers, mean                      428.6             305.9             235.4
-Lane registers (4 x 1,123), min to max   421.6 to 466.6    298.6 to 331.4    228.8 to 253.8
-Lane registers, mean                     434.6             308.8             237.3
-All registers of both levels, mean       430.9             307.0             236.1
-All registers of both levels, spread     56.2              39.6              34.1
-Frame queue clock pins (estimate)        323.0, 373.8      231.1, 268.8      179.0, 209.1
-Lane SRAM clock pins (estimate)          486.2 to 496.2    341.6 to 355.8    259.4 to 275.0
+Top registers (7,318), min to max        414.8 to 462.2    296.6 to 331.7    227.1 to 258.1
+Top registers, mean                      434.5             310.3             239.2
+Lane registers (4 x 1,123), min to max   414.7 to 477.0    292.9 to 339.7    223.6 to 260.7
+Lane registers, mean                     437.5             311.0             239.1
+All registers of both levels, mean       435.7             310.6             239.2
+All registers of both levels, spread     62.3              46.9              37.1
+Frame queue clock pins (estimate)        326.7, 379.9      234.1, 273.1      181.8, 212.5
+Lane SRAM clock pins (estimate)          495.3 to 504.7    347.8 to 362.4    264.2 to 280.4
 =======================================  ================  ================  ================
 
 The clock check measures the balance between the levels directly. On the mean, the lanes' registers
-are clocked 6.0, 2.9 and 1.9 ps after the top's at SS, TT and FF, and the registers of both levels spread
-over 56.2 ps at SS, within the 62.5 ps limit of the clock check (R12). Sign-off times the top with the
-lanes' views and the flat timing script reads both levels whole, and both pass (section 11).
+are clocked 3.0 and 0.7 ps after the top's at SS and TT, and 0.1 ps before them at FF, and the
+registers of both levels spread over 62.3 ps at SS, within the 62.5 ps limit of the clock check
+(R19; R12 gave 56.2 ps). Sign-off times the top with the lanes' views and the flat timing script
+reads both levels whole, and both pass (section 11).
 
 The hand-off clock files (ctb_top_CORNER.clock.tcl, written by the views stage on the top's final
-database and extraction of each corner) give the mean arrival at the top's registers counted from the
-clock pin. The views stage times the pin behind the SDC's port driver (BUFx2_ASAP7_75t_R) and takes off
-the driver's delay to the pin's first loads, so the edge at the pin is the port driver's. With the
-driver's delay the mean is the reference of the port budgets (section 5), as the headers of the
-hand-off SDC files give it. Both are given in the following table (ps, R12).
+database and extraction of each corner) give the mean arrival at the top's registers counted from
+the clock pin. The views stage times the pin behind the SDC's port driver (BUFx2_ASAP7_75t_R) and
+takes off the driver's delay to the pin's first loads, so the edge at the pin is the port driver's.
+With the driver's delay the mean is the reference of the port budgets (section 5), as the headers of
+the hand-off SDC files give it. Both are given in the following table (ps, R19).
 
 ==========  ==========================  ==========  ==========  ==========
 Clock       Counted from                SS          TT          FF
 ==========  ==========================  ==========  ==========  ==========
-clk_core    The clock pin               413.1       295.8       228.3
-clk_core    The port driver's input     428.6       305.9       235.4
-hclk        The clock pin               84.3        59.0        44.5
-hclk        The port driver's input     96.2        67.2        50.6
+clk_core    The clock pin               418.6       300.0       231.9
+clk_core    The port driver's input     434.5       310.3       239.2
+hclk        The clock pin               82.4        57.8        43.6
+hclk        The port driver's input     93.2        65.1        49.0
 ==========  ==========================  ==========  ==========  ==========
 
-With a sharp edge at the clk_core pin the mean reads 399.9, 288.3 and 223.6 ps at SS, TT and FF, that
-is 13.2, 7.5 and 4.7 ps earlier, because the first tree buffers switch faster (R12's final databases
-and extraction, one OpenSTA session a corner). A chip that drives the pin with a sharper edge than the
-port driver's clocks the registers correspondingly earlier.
+With a sharp edge at the clk_core pin the mean reads 405.0, 292.3 and 227.1 ps at SS, TT and FF,
+that is 13.5, 7.7 and 4.8 ps earlier, because the first tree buffers switch faster (R19's final
+databases and extraction, one OpenSTA session a corner, scripts/integration_tables.tcl). A chip that
+drives the pin with a sharper edge than the port driver's clocks the registers correspondingly
+earlier.
 
-The insertion delay of hclk behind the port driver is given in the following table (ps, R12), from
+The insertion delay of hclk behind the port driver is given in the following table (ps, R19), from
 the same sessions. hclk clocks 90 registers: the AHB bridge's 88 and the two flops of its reset
 synchroniser.
 
 =======================================  ================  ================  ================
 Sinks                                    SS                TT                FF
 =======================================  ================  ================  ================
-hclk registers, min to max               94.1 to 98.2      65.3 to 68.9      48.7 to 52.2
-hclk registers, mean                     96.2              67.2              50.6
+hclk registers, min to max               91.3 to 94.9      63.5 to 66.8      47.3 to 50.6
+hclk registers, mean                     93.2              65.1              49.0
 =======================================  ================  ================  ================
 
 2.3 Clock tree paths of the Liberty views
 -----------------------------------------
 
-Each clock pin of the top's Liberty views has a min_clock_tree_path and a max_clock_tree_path for the
-rising and the falling edge. They give the earliest and the latest arrival at the clock's registers,
-counted from the pin as the clock files count (section 2.2) and midway between the early and the late
-arrival. A lane's registers count at the arrival at the lane's clock pin plus the lane view's own
-clock tree paths, which the lane's views stage writes in the same way. SRAM clock pins, clock gates and
-spare flops are not counted. The views stage measures the paths in the session that writes each view
-and writes them over the values of OpenSTA's write_timing_model. A chip tool reads them as the block's
-insertion delay. OpenSTA, timing a chip netlist that holds only ctb_top with R12's SS view rewritten in
-this way, reports 394.86 to 454.52 ps of internal clock latency for clk_core.
+Each clock pin of the top's Liberty views has a min_clock_tree_path and a max_clock_tree_path for
+the rising and the falling edge. They give the earliest and the latest arrival at the clock's
+registers, counted from the pin as the clock files count (section 2.2) and midway between the early
+and the late arrival. A lane's registers count at the arrival at the lane's clock pin plus the lane
+view's own clock tree paths, which the lane's views stage writes in the same way. SRAM clock pins,
+clock gates and spare flops are not counted. The views stage measures the paths in the session that
+writes each view and writes them over the values of OpenSTA's write_timing_model. A chip tool reads
+them as the block's insertion delay. OpenSTA, timing a chip netlist that holds only ctb_top with
+R12's SS view rewritten in this way, reported 394.86 to 454.52 ps of internal clock latency for
+clk_core. R19's SS view gives 398.83 to 463.03 ps for the rising edge of clk_core; the chip-netlist
+session was not repeated on it.
 
-The writer's own values do not describe the registers. write_timing_model takes every pin that clocks
-a timing check as a clock sink, including the SRAM clock pins and the lanes' clock pins. It selects the
-latest sink by its arrival plus the sink's own clock tree path, and then writes only the arrival at the
-sink's pin. In R12's views the min_clock_tree_path of clk_core was therefore the clock pin of a frame
-queue, which the tree clocks ahead of the registers on purpose (289.2 ps at SS), and the
-max_clock_tree_path was the arrival at the clock pin of u_lane0 without the lane's insertion delay
-behind it (152.5 ps at SS). The lane's own R12 views gave 219.5 ps (a register) and 299.1 ps (the line
-buffer's clock pin) at SS.
+The writer's own values do not describe the registers. write_timing_model takes every pin that
+clocks a timing check as a clock sink, including the SRAM clock pins and the lanes' clock pins. It
+selects the latest sink by its arrival plus the sink's own clock tree path, and then writes only the
+arrival at the sink's pin. In R12's views the min_clock_tree_path of clk_core was therefore the
+clock pin of a frame queue, which the tree clocks ahead of the registers on purpose (289.2 ps at
+SS), and the max_clock_tree_path was the arrival at the clock pin of u_lane0 without the lane's
+insertion delay behind it (152.5 ps at SS). The lane's own R12 views gave 219.5 ps (a register) and
+299.1 ps (the line buffer's clock pin) at SS.
 
 The rewritten clock tree paths of the rising edge are compared with the register arrivals of section
-2.2 (the clock check at SS and FF, the further flat session at TT) in the following table (ps). The views were written by the present views stage from
-R12's final databases and extraction, one session a corner, outside make. The clock check counts from
-the input of the port driver and the views from the pin's first loads, so the driver's delay to those
-loads stands between them. The last column is the view plus that delay less the clock check, from the
+2.2 (the clock check at SS and FF, the further flat session at TT) in the following table (ps, R19).
+The views are those of R19's hand-off, written by the views stage (make eco-views) from the ECO'd
+top's final database and extraction, one session a corner. The clock check counts from the input of
+the port driver and the views from the pin's first loads, so the driver's delay to those loads
+stands between them. The last column is the view plus that delay less the clock check, from the
 unrounded figures.
 
 ==========  ======  ==================  ===========  ==================  ================
 Clock       Corner  Clock check,        Port driver  Views, min to max   Difference,
                     registers           to loads     clock tree path     earliest, latest
 ==========  ======  ==================  ===========  ==================  ================
-clk_core    SS      410.4 to 466.6      15.5         394.9 to 454.5      0.0, +3.4
-clk_core    TT      291.8 to 331.4      10.1         281.7 to 320.4      0.0, -0.8
-clk_core    FF      222.1 to 256.2      7.1          215.0 to 249.1      0.0, 0.0
-hclk        SS      94.1 to 98.2        11.9         82.2 to 86.3        0.0, 0.0
-hclk        TT      65.3 to 68.9        8.2          57.1 to 60.7        0.0, 0.0
-hclk        FF      48.7 to 52.2        6.0          42.7 to 46.2        0.0, 0.0
+clk_core    SS      414.7 to 477.0      16.0         398.8 to 463.0      +0.1, +2.0
+clk_core    TT      292.9 to 339.7      10.4         281.3 to 327.0      -1.2, -2.4
+clk_core    FF      223.6 to 260.7      7.3          213.3 to 250.8      -3.0, -2.6
+hclk        SS      91.3 to 94.9        10.8         80.5 to 84.2        0.0, 0.0
+hclk        TT      63.5 to 66.8        7.4          56.1 to 59.4        0.0, 0.0
+hclk        FF      47.3 to 50.6        5.4          42.0 to 45.3        0.0, 0.0
 ==========  ======  ==================  ===========  ==================  ================
 
-The earliest register of clk_core is a top register at every corner, and so is the latest at FF. At SS
-and TT the latest is a lane register (u_lane0/u_line_buffer.read_pending). Its figure rests on the lane
-view's clock tree paths and is an estimate. These paths are measured behind the lane's own port driver,
-whose edge at the lane pin differs from that of the top's clock buffer, and the view places that
-register 3.4 ps late at SS and 0.8 ps early at TT. At SS the lane view gives 248.6 to 289.2 ps. The top's
-tree balances to the lanes' clock files, not to these paths (flow baseline, section 5.2), and the top
-timed on R12's final database with R12's lane views or the rewritten ones gives the same setup and
-hold slack and the same mean clock arrival at SS and FF.
+At every corner the earliest register of clk_core is a lane register
+(u_lane2/u_output_fifo.entries[67]), and so is the latest (u_lane3/u_line_buffer.read_pending). Both
+figures rest on the lane view's clock tree paths and are estimates. These paths are measured behind
+the lane's own port driver, whose edge at the lane pin differs from that of the top's clock buffer:
+the views place the earliest register 0.1 ps late at SS and 1.2 and 3.0 ps early at TT and FF, and
+the latest 2.0 ps late at SS and 2.4 and 2.6 ps early at TT and FF. At SS the lane view gives 233.1
+to 289.3 ps (R19; R12's gave 248.6 to 289.2 ps). The top's tree balances to the lanes' clock files,
+not to these paths (flow baseline, section 5.2), and the top timed on R12's final database with
+R12's lane views or the rewritten ones gave the same setup and hold slack and the same mean clock
+arrival at SS and FF (R12).
 
 3. Resets
 =========
@@ -226,21 +241,22 @@ hresetn     hclk      At most 4     ahb_readyout is 1 and ahb_resp 0. An        
                       or rises                                                  cut on the core side
 ==========  ========  ============  ==========================================  ==========================================
 
-With test_mode at 1, each reset port drives its domain's reset directly, past the synchroniser, so the
-tester controls both resets during capture. The MAC must drop a frame that ends without mac_tlast, or
-be reset together with the block. The testbench runs core_reset and hclk_reset (specification,
-section 11.1) apply each reset alone in mid-traffic with an AHB access in flight, and an access in
-the first cycle after each reset ends. Both passed on the RTL and on the final netlists (R08).
+With test_mode at 1, each reset port drives its domain's reset directly, past the synchroniser, so
+the tester controls both resets during capture. The MAC must drop a frame that ends without
+mac_tlast, or be reset together with the block. The testbench runs core_reset and hclk_reset
+(specification, section 11.1) apply each reset alone in mid-traffic with an AHB access in flight,
+and an access in the first cycle after each reset ends. Both passed on the RTL and on the final
+netlists (R08).
 
 4. Pin map
 ==========
 
-The signal pins stand on the die's edges by interface, so that data flows from west to east. They are
-listed by edge and layer in the following table (R08). R12 placed them the same way: each of the
-317 pins of R12's hand-off LEF has the first shape of R08's. Positions are pin centres in um along the
-edge, from the die's lower-left corner: y on the west and east edges, x on the south edge. A pin on
-M4 is 0.084 um deep and 0.024 um wide, a pin on M5 0.024 um wide and 0.084 um deep, and neighbouring
-pins stand at least 0.096 um apart (two tracks).
+The signal pins stand on the die's edges by interface, so that data flows from west to east. They
+are listed by edge and layer in the following table (R08). R12 placed them the same way: each of the
+317 pins of R12's hand-off LEF has the first shape of R08's. Positions are pin centres in um along
+the edge, from the die's lower-left corner: y on the west and east edges, x on the south edge. A pin
+on M4 is 0.084 um deep and 0.024 um wide, a pin on M5 0.024 um wide and 0.084 um deep, and
+neighbouring pins stand at least 0.096 um apart (two tracks).
 
 ======  =====  =====================================================  ====  =================
 Edge    Layer  Ports                                                  Pins  Position (um)
@@ -291,8 +307,10 @@ layers, not a cover of the whole area.
 The budget of a port is the delay outside the block, counted from the clock edge as it arrives, on
 the mean, at the top's own registers (section 2.2). Lanes, SRAMs and clock gates are left out of
 that mean. The budgets by interface and mode are given in the following table, as maximum and
-minimum in ps. They are read back from R12's hand-off SDC files, whose port delays are each budget
-moved by the reference register's arrival given in the file's header, and are those of R08.
+minimum in ps. They are read back from R19's hand-off SDC files, whose port delays are each budget
+moved by the reference register's arrival given in the file's header, and are those of R08. In the
+shift mode both reset ports are held at 1 by case analysis (section 8); the notes up to release 1.1
+gave them the func mode's max delay there.
 
 ===================  ===========================================  ========  ==========  ==========  ==========
 Interface            Ports                                        Clock     func input  func        shift,
@@ -310,28 +328,29 @@ AHB-Lite             ahb_sel, _addr, _trans, _write, _size,       hclk      2,00
 Scan chains 0 to 14  scan_in[14:0], scan_out[14:0]                clk_core  600, 0      600, 0      3,000, 0
 Scan chain 15        scan_in[15], scan_out[15]                    hclk      600, 0      600, 0      3,000, 0
 Mode                 scan_en, test_mode                           \-        held at 0   \-          held at 1
-Resets               rst_core_n, hresetn                          \-        max delay   \-          max delay
-                                                                            1,250                   1,250
+Resets               rst_core_n, hresetn                          \-        max delay   \-          held at 1
+                                                                            1,250
 ===================  ===========================================  ========  ==========  ==========  ==========
 
 The budgets assume a BUFx2_ASAP7_75t_R driving each input and a 10 fF load on each output. Every
 output depends only on registers of its clock's domain, never on an input in the same cycle, and
 flat timing finds no path from an input port to an output port (R12). In the shift mode the sensor,
-gPTP, MAC and scan chain 0 to 14 ports count on clk_core, and the AHB-Lite and scan chain 15 ports on
-hclk.
+gPTP, MAC and scan chain 0 to 14 ports count on clk_core, and the AHB-Lite and scan chain 15 ports
+on hclk.
 
 Counted from the clock pin, a budget moves by the mean register arrival of section 2.2. At SS, for
 example, a sensor input must arrive at its pin within 550 ps after the top's registers see the
-clk_core edge, and hold until they see it. They see it 413.1 ps after a sharp edge at the clk_core
-pin, or 428.6 ps after the edge at the input of the SDC's port driver (R12). The hand-off Liberty views time
-every port from the clock pin with the block's insertion delay inside their arcs, so the chip
-balances its tree to the block's clock pins as for any hard macro. mac_* can carry 64 bits in every
-clk_core cycle, 51.2 Gb/s, about twice the 25GBASE-T1 line rate, and the MAC paces the block with
-mac_tready.
+clk_core edge, and hold until they see it. They see it 418.6 ps after the edge at the clk_core pin
+as the port driver gives it, or 434.5 ps after the edge at the input of the SDC's port driver (R19).
+The hand-off Liberty views time every port from the clock pin with the block's insertion delay
+inside their arcs, so the chip balances its tree to the block's clock pins as for any hard macro.
+mac_* can carry 64 bits in every clk_core cycle, 51.2 Gb/s, about twice the 25GBASE-T1 line rate,
+and the MAC paces the block with mac_tready.
 
 The delivered SDC picks the reference register when it is read, through the sign-off command's SDC
 procedures (/opt/signoff/sdc.tcl). The register differs by corner and session (three registers in
-R08's sign-off sessions, and a different clk_core register in each of R12's six hand-off SDC files),
+R08's sign-off sessions, and a different clk_core register in each of R12's and R19's six hand-off
+SDC files),
 and the chip's tools do not have that file. The stand-alone SDC of section 9 is meant for the chip.
 
 6. Scan
@@ -380,8 +399,8 @@ project generates no test patterns.
 ---------
 
 The power of the block on VDD at TT (0.70 V, 25 C) is given in the following table (mW, R12, the
-top's sign-off run). It comes from the top testbench's run +test=workload, in which both sensors send
-back-to-back full-width lines with the MAC ready, 1.984 pixels per cycle per sensor, for 24,500
+top's sign-off run). It comes from the top testbench's run +test=workload, in which both sensors
+send back-to-back full-width lines with the MAC ready, 1.984 pixels per cycle per sensor, for 24,500
 clk_core cycles (30,625 ns) at 800 MHz. The activity comes from a simulation without cell delays, so
 glitch power is left out. Each lane counts with the 11.15 mW of the lane's own sign-off run.
 
@@ -408,8 +427,8 @@ total, are estimates. Of the top's own 12.27 mW (its cells and the frame queues'
 -----------
 
 The requirement allows 2% of static IR drop per rail. The block spends all of it: 0.6% inside each
-lane, from the lane's M6 pins to its rails, and 1.4% at the top, from the M8 pins to the rails and to
-the lanes' M6 pins (specification, section 9.6). No share is kept for the chip's grid, whose drop
+lane, from the lane's M6 pins to its rails, and 1.4% at the top, from the M8 pins to the rails and
+to the lanes' M6 pins (specification, section 9.6). No share is kept for the chip's grid, whose drop
 down to the M8 pins comes on top of the block's. The measured drops are given in the following table
 (R12, the sign-off runs of both levels), static, at TT with the power of section 7.1 and ideal
 supplies at the pins.
@@ -492,7 +511,8 @@ scripts/handoff_sdc_check.tcl reads each file into OpenSTA with the cell Liberty
 SRAM and lane views, the top netlist and the top SPEF, and nothing else. It compares the worst setup
 and hold slack of each path group and port with the project's SDC (tolerance 0.01 ps), and the worst
 path with the final stage's own timing report. make views-handoff runs it. On R12's files it found
-the largest difference to be 0.001 ps over 3,852 figures.
+the largest difference to be 0.001 ps over 3,852 figures; on R19's (the ECO'd top, make eco-views)
+0.008 ps, and on R19's files of release 1.1's top 0.007 ps.
 
 10. Macros and models
 =====================
@@ -529,104 +549,112 @@ pins only. The IR drop of each level is taken alone, with ideal supplies at that
 11. Analyses run on the views
 =============================
 
-The analyses run on R08's and R12's databases and views are given in the following table. Each
-result names its run.
+The analyses run on R08's, R12's and R19's databases and views are given in the following table.
+Each result names its run; R19's are those of release 1.2's ECO'd top (sign-off configuration
+ctb_top_eco) and its lanes.
 
 ==========================  ===================================================  ================================
 Analysis                    Views and conditions                                 Result
 ==========================  ===================================================  ================================
-Sign-off, ctb_lane          Routed lane, its SDC, SRAMs by their typical view    SIGNOFF PASS, 27 checks (R12)
-Sign-off, ctb_top           Routed top, lanes by LEF, Liberty and GDS, frame     SIGNOFF PASS, 29 checks (R12)
-                            queues by their typical view
-Timing, sign-off            func and shift at SS, TT and FF, fresh extraction    Setup +84.5 ps (func, SS), hold
-                            of the top, lanes by their views                     +5.6 ps (FF), estimates (R12)
-Flat timing                 Both final netlists and extractions in OpenSTA,      Setup +81.0 ps (SS), hold +5.6
+Sign-off, ctb_lane          Routed lane, its SDC, SRAMs by their typical view    SIGNOFF PASS, 27 checks (R19)
+Sign-off, ctb_top_eco       ECO'd top, lanes by LEF, Liberty and GDS, frame      SIGNOFF PASS, 30 checks (R19)
+                            queues by their typical view, [frozen] against
+                            release 1.1's top
+Timing, sign-off            func and shift at SS, TT and FF, fresh extraction    Setup +59.5 ps (func, SS), hold
+                            of the top, lanes by their views                     +5.0 ps (FF), estimates (R19)
+Flat timing                 Both final netlists and extractions in OpenSTA,      Setup +58.1 ps (SS), hold +5.0
                             every lane by its instance, func and shift at SS     ps (FF), no input to output path
-                            and FF                                               (R12)
-Clock insertion delay       Final netlists and extractions, flat, SS and FF in   Section 2.2, skew 56.2 ps at SS
-                            the clock check, TT in one further session (section  within 62.5 ps (R12)
+                            and FF                                               (R19)
+Clock insertion delay       Final netlists and extractions, flat, SS and FF in   Section 2.2, skew 62.3 ps at SS
+                            the clock check, TT in one further session (section  within 62.5 ps (R19)
                             2.2)
-Hand-off SDC                Each of the six files against the project's SDC      Largest difference 0.001 ps over
-                            (section 9)                                          3,852 figures (R12)
+Hand-off SDC                Each of the six files against the project's SDC      Largest difference 0.008 ps over
+                            (section 9)                                          3,852 figures (R19)
 Power, static IR drop       TT, workload activity without cell delays, ideal     Section 7 (R12)
                             supplies at the pins
-DRC                         Kit deck on the GDS, SRAMs as their LEF pins, 125    Pass at both levels (R12)
+DRC                         Kit deck on the GDS, SRAMs as their LEF pins, 125    Pass at both levels (R19)
                             of the top's 624 windows and 36 of the lane's 90
                             (R08 and R12), markers in the rules that stock
                             blocks break not judged
-LVS                         Metal and vias traced to the cells' pins (the kit    Pass at both levels (R12)
+LVS                         Metal and vias traced to the cells' pins (the kit    Pass at both levels (R19)
                             has no LVS deck), lanes traced to their pins at the
                             top
 Gate-level simulation       12 testbench runs on the synthesized and the final   Pass at both levels, 24 items
-                            netlists, without delays, from three random starts   each (R12)
+                            netlists, without delays, from three random starts   each (R19)
                             and from all ones
-Scan shift                  Final netlists, all 16 chains                        0 mismatches (R12)
-Reset, four-state           RTL elaborated by Yosys in Icarus, both resets       0 unknown control outputs (R12)
+Scan shift                  Final netlists, all 16 chains                        0 mismatches (R19)
+Reset, four-state           RTL elaborated by Yosys in Icarus, both resets       0 unknown control outputs (R19)
 Hand-off LEF and Liberty    Read in OpenROAD, pins against the netlist           315 signal pins and VDD, VSS in
                                                                                  each, as the netlist (R08)
 ==========================  ===================================================  ================================
 
-The following were not run. No timing analysis has read the hand-off Liberty views of ctb_top, so the
-views have not been compared with flat timing. Flat timing slack was not taken at TT, where the
-session of section 2.2 read clock arrivals only, and the reset four-state simulation did not run on
-the netlists. There was no simulation with annotated delays, no crosstalk
-or noise analysis and no dynamic IR drop. Electromigration and antennas were not checked, since the
-kit has no current limits and no antenna rules. The DRC deck did not run on every window, no device
-was extracted for LVS, and no power figure was taken at SS or FF.
+The following were not run. No timing analysis has read the hand-off Liberty views of ctb_top, so
+the views have not been compared with flat timing. Flat timing slack was not taken at TT, where the
+session of section 2.2 read clock arrivals only. The reset four-state check, which up to R12 ran on
+the RTL only, runs on both final netlists too since release 1.1 (R19: 0 of 81 and 0 of 1,357
+registers without reset). There was no simulation with annotated delays, no crosstalk or noise
+analysis and no dynamic IR drop. Electromigration and antennas were not checked, since the kit has
+no current limits and no antenna rules. The DRC deck did not run on every window, no device was
+extracted for LVS, and no power figure was taken at SS or FF.
 
 12. Hand-off files
 ==================
 
-make views-handoff writes the files in the following table into the build folder. In R12 they were
-written from R12's final databases, extraction and views, built by make signoff from commit bc8fec6,
-and none is committed. The SHA-256 of each file, first 12 digits, is that of R12's build folder.
+make eco-views writes the files in the following table for release 1.2's ECO'd top into
+build/handoff_eco (its views and SDC logs into build/eco/top/build), and make views-handoff writes
+the same files for release 1.1's top into build/handoff. In R19 they were written from R19's final
+databases, extraction and views, built by make signoff from commit 50cb412, and none is committed.
+The SHA-256 of each file, first 12 digits, is that of R19's build folder
+(scripts/integration_tables.py).
 
 ==================================  ==============================================  =====  ==============
 File                                Content                                         Run    SHA-256, first
                                                                                            12 digits
 ==================================  ==============================================  =====  ==============
-ctb_top.gds                         Layout of ctb_top with the four lanes merged,   R12    c1d079abc416
+ctb_top.gds                         Layout of ctb_top with the four lanes merged,   R19    38bef66ff8af
                                     SRAMs as empty cells
-ctb_top.lef                         Abstract of ctb_top: outline, pins,             R12    a7781107d5f8
+ctb_top.lef                         Abstract of ctb_top: outline, pins,             R19    6830dafca157
                                     obstructions
-ctb_top_SS.lib                      Timing view at SS, written without port         R12    c1753555314b
+ctb_top_SS.lib                      Timing view at SS, written without port         R19    a1fcaa11686d
                                     drivers, one corner a session
-ctb_top_TT.lib                      Timing view at TT, as above                     R12    065a72fd42fb
-ctb_top_FF.lib                      Timing view at FF, as above                     R12    ea651e9dc6d1
-ctb_top_SS.clock.tcl                Mean register clock arrival at SS, sharp edge   R12    fc940dd400d9
+ctb_top_TT.lib                      Timing view at TT, as above                     R19    7283ba769165
+ctb_top_FF.lib                      Timing view at FF, as above                     R19    db6bb3466a2b
+ctb_top_SS.clock.tcl                Mean register clock arrival at SS, sharp edge   R19    aa7a02e37ce4
                                     at the clock pins (section 2.2)
-ctb_top_TT.clock.tcl                The same, TT                                    R12    ace68d1ce3c7
-ctb_top_FF.clock.tcl                The same, FF                                    R12    0f41c98a3b33
-ctb_top.v                           Final netlist of ctb_top, with scan, lanes and  R12    40fac5bcd762
+ctb_top_TT.clock.tcl                The same, TT                                    R19    02afe1cb5108
+ctb_top_FF.clock.tcl                The same, FF                                    R19    f1ed1b9c354a
+ctb_top.v                           Final netlist of ctb_top, with scan, lanes and  R19    693af8bd8f61
                                     SRAMs as instances
-ctb_lane.v                          Final netlist of ctb_lane, with scan            R12    6fb3c95faa93
-ctb_top.SS.spef                     Extraction of the routed top, SS                R12    c99248483f91
-ctb_top.TT.spef                     The same, TT                                    R12    6e58f668e0ec
-ctb_top.FF.spef                     The same, FF                                    R12    990ddcca1569
-ctb_lane.SS.spef                    Extraction of the routed lane, SS               R12    919354209ad9
-ctb_lane.TT.spef                    The same, TT                                    R12    871473eb059d
-ctb_lane.FF.spef                    The same, FF                                    R12    871473eb059d
-ctb_top.func.SS.sdc                 Stand-alone constraints, func mode, SS          R12    6d3cef9d6290
+ctb_lane.v                          Final netlist of ctb_lane, with scan            R19    fdf8e5c2384a
+ctb_top.SS.spef                     Extraction of the routed top, SS                R19    45427df4d971
+ctb_top.TT.spef                     The same, TT                                    R19    609969e75d35
+ctb_top.FF.spef                     The same, FF                                    R19    ebab5cab9691
+ctb_lane.SS.spef                    Extraction of the routed lane, SS               R19    dcf7e1563a4f
+ctb_lane.TT.spef                    The same, TT                                    R19    dcf7e1563a4f
+ctb_lane.FF.spef                    The same, FF                                    R19    895fc954e6bb
+ctb_top.func.SS.sdc                 Stand-alone constraints, func mode, SS          R19    75509d752b23
                                     (section 9)
-ctb_top.func.TT.sdc                 The same, TT                                    R12    affa7ebe7faf
-ctb_top.func.FF.sdc                 The same, FF                                    R12    e2285e061990
-ctb_top.shift.SS.sdc                Stand-alone constraints, shift mode, SS         R12    c097f36e4814
-ctb_top.shift.TT.sdc                The same, TT                                    R12    1d2fa9fae77f
-ctb_top.shift.FF.sdc                The same, FF                                    R12    9afbf524002d
-views_SS.log                        Log of the views session at SS                  R12    fac66d0c7b13
-views_TT.log                        The same, TT                                    R12    31aea9afad87
-views_FF.log                        The same, FF                                    R12    ec6854f52a23
-sdc_func.SS.log                     Log of writing and checking                     R12    e2c8bace79c7
+ctb_top.func.TT.sdc                 The same, TT                                    R19    4dea42c0259f
+ctb_top.func.FF.sdc                 The same, FF                                    R19    50668581327c
+ctb_top.shift.SS.sdc                Stand-alone constraints, shift mode, SS         R19    80bc42259550
+ctb_top.shift.TT.sdc                The same, TT                                    R19    9d7ec9cf68a9
+ctb_top.shift.FF.sdc                The same, FF                                    R19    c57f17738690
+views_SS.log                        Log of the views session at SS                  R19    6f2871072f03
+views_TT.log                        The same, TT                                    R19    6b08c606f111
+views_FF.log                        The same, FF                                    R19    f5322e395655
+sdc_func.SS.log                     Log of writing and checking                     R19    efb39888cdaf
                                     ctb_top.func.SS.sdc
-sdc_func.TT.log                     The same, ctb_top.func.TT.sdc                   R12    fef6140349ec
-sdc_func.FF.log                     The same, ctb_top.func.FF.sdc                   R12    8416f8c980cc
-sdc_shift.SS.log                    The same, ctb_top.shift.SS.sdc                  R12    88dec59c051d
-sdc_shift.TT.log                    The same, ctb_top.shift.TT.sdc                  R12    8850531ea2a2
-sdc_shift.FF.log                    The same, ctb_top.shift.FF.sdc                  R12    105dadb16f8b
+sdc_func.TT.log                     The same, ctb_top.func.TT.sdc                   R19    ffab4784104b
+sdc_func.FF.log                     The same, ctb_top.func.FF.sdc                   R19    293c6cfa14cf
+sdc_shift.SS.log                    The same, ctb_top.shift.SS.sdc                  R19    54b6d7fbeb70
+sdc_shift.TT.log                    The same, ctb_top.shift.TT.sdc                  R19    fb1f6b3c49a9
+sdc_shift.FF.log                    The same, ctb_top.shift.FF.sdc                  R19    15ca209aa9a1
 ==================================  ==============================================  =====  ==============
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same
-extraction. In R12 they differ only in the time of their DATE line, so their SHA-256 sums differ. For flat timing, the chip reads both netlists and links ctb_top, and reads the lane's
+extraction. In R19 the three of each level differ at most in the time of their DATE line: the
+top's three digests differ, and the lane's SS and TT files were written in the same second and are
+the same file. For flat timing, the chip reads both netlists and links ctb_top, and reads the lane's
 SPEF at each lane instance (u_lane0 to u_lane3). The hand-off holds no LEF, Liberty or GDS of
 ctb_lane of its own, since the lanes are part of ctb_top's views. The Liberty views list VDD and VSS
 as plain input pins without capacitance.

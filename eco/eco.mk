@@ -208,3 +208,14 @@ eco-checks: $(ECO_TOP)/final.odb | $(ECO_ROOT)/build/ctb_top
 
 # Unit map of the ECO'd top
 eco-picture: runs/final_ctb_top_eco.png
+
+# Clock, port and hand-off tables of the integration notes (sections 2.2, 2.3, 5 and 12) for the
+# ECO'd top, after make signoff: the clock check's figures, one flat session at TT, the sharp-edge
+# sessions, the hand-off views and SDC headers, and the hand-off files' digests
+.PHONY: integration-tables
+integration-tables:
+	@test -n "$(RUN)" || { echo "integration-tables: name the run, RUN=name"; exit 1; }
+	$(PYTHON) scripts/integration_tables.py --checks $(ECO_ROOT)/build/checks --handoff $(ECO_HANDOFF) \
+	  --logs $(ECO_ROOT)/build --root $(ECO_ROOT) --sessions $(ECO)/integration_sessions --run $(RUN) \
+	  > $(ECO)/integration_tables.rst
+	@echo "integration-tables: $(ECO)/integration_tables.rst"
