@@ -853,5 +853,8 @@ route (R18's in the committed file). Starting from no answers was set aside: a r
 costs about 7 to 12 minutes. Seeded, on run R18's patched DEF of R17's build, the first attempt
 routed the same 66 nets and gave R18's spliced DEF byte for byte in 7 minutes (commit 50cb412), and
 the release run R19 of a clean clone did the same at its first attempt (5 min 7 s). Any marker that
-remains is answered by further attempts as before. From no answers, convergence within the 16
-attempts that the loop allows has not been shown: R18 took 18 while the answers were being written.
+remains is answered by further attempts as before. From no answers (`make eco ECO_ROUTE_SEED=`), run
+R20 converged at its third attempt in 19 minutes with 38 nets routed: R18's answers release 28 held
+nets more than that route needs, one of them the last net of the top's worst setup path, which
+loses 6.3 ps when routed again (runs/r20_route_from_no_answers.rst). Release 1.2 keeps the seeded
+route that it was signed off with.

@@ -86,17 +86,19 @@ $(ECO_TOP)/patch.def $(ECO_TOP)/changed_nets.txt $(ECO_TOP)/held_patches.tcl &: 
 
 $(ECO_TOP)/route.stamp: FORCE | $(ECO_TOP)/patch.def
 	@$(STAMP) $@ $(ECO_TOP)/patch.def $(ECO_TOP)/changed_nets.txt $(ECO_TOP)/held_patches.tcl eco/route.tcl \
-	  eco/route_check.tcl eco/route_seed.tcl eco/splice.py flow/route_repair.tcl $(OPEN)
+	  eco/route_check.tcl $(ECO_ROUTE_SEED) eco/splice.py flow/route_repair.tcl $(OPEN)
 
 # Each attempt is a session of its own: the route (eco/route.tcl), the splice into the patched DEF,
 # and the router's check on the spliced top (eco/route_check.tcl). Exit status 3 of either session
 # asks for another attempt with the answers in route_state.tcl. The first attempt starts from the
-# answers of the last converged run (eco/route_seed.tcl, written by `make eco-route-seed RUN=name`).
+# answers of the last converged run (eco/route_seed.tcl, written by `make eco-route-seed RUN=name`);
+# `make eco ECO_ROUTE_SEED=` starts it from no answers.
 ECO_ROUTE_ATTEMPTS := 16
+ECO_ROUTE_SEED     ?= eco/route_seed.tcl
 
 $(ECO_TOP)/eco.def $(ECO_TOP)/routed_nets.txt &: $(ECO_TOP)/route.stamp
 	rm -f $(ECO_TOP)/route_state.tcl $(ECO_TOP)/route_scratch.def $(ECO_TOP)/eco.def
-	cp eco/route_seed.tcl $(ECO_TOP)/route_state.tcl
+	$(if $(ECO_ROUTE_SEED),cp $(ECO_ROUTE_SEED) $(ECO_TOP)/route_state.tcl,@echo "eco: the route starts from no answers")
 	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	  $(OPENROAD_ECO) eco/route.tcl > $(ECO_TOP)/route.$$attempt.log 2>&1; status=$$?; \
 	  grep "^route:" $(ECO_TOP)/route.$$attempt.log; \

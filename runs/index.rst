@@ -19,7 +19,8 @@ a copy of R12's routed lane with planted misses. Run R15 is the first build of t
 stage of 8f3a5bf, in a scratch clone. Run R17 is release 1.1. Run R18 is the trial of release 1.2's ECO
 stage on a copy of R17's build: its first routed ECO top (scripts of 4ecbec4, 20 corner spacing errors
 in sign-off's drc) and its converged one (route of e584998). Run R19 is release 1.2: release 1.1
-rebuilt (the same figures as R17) and the ECO'd top, whose sign-off configuration is ctb_top_eco.
+rebuilt (the same figures as R17) and the ECO'd top, whose sign-off configuration is ctb_top_eco. Run
+R20 routed release 1.2's change from no answers on R18's build; its top is not a release.
 
 =====  ========  ===========  ==========  ==========  =========  ========  ========  =====  =========  =====================================
 Run    Commit    Level        Stage       WNS (ps)    TNS (ps)   Hold      Overflow  DRC    Area       Record
@@ -95,4 +96,6 @@ R19    50cb412   ctb_top      route       +64.2       0          +5.1      0    
 R19    50cb412   ctb_top      sign-off    +65.8       0          +5.1      0         0      5,008.4    r19_release_1_2.rst
 R19    50cb412   ctb_top_eco  eco route   \-          \-         \-        \-        0      \-         r19_release_1_2.rst
 R19    50cb412   ctb_top_eco  sign-off    +59.5       0          +5.0      0         0      5,008.4    r19_release_1_2.rst
+R20    043c081   ctb_top_eco  eco route   \-          \-         \-        \-        0      \-         r20_route_from_no_answers.rst
+R20    043c081   ctb_top_eco  sign-off    +66.0       0          +5.0      0         0      5,008.4    r20_route_from_no_answers.rst
 =====  ========  ===========  ==========  ==========  =========  ========  ========  =====  =========  =====================================

@@ -142,7 +142,7 @@ All six runs give SIGNOFF PASS. The figures of the --record runs are given in th
 Figure                    ctb_lane                ctb_top (1.1)           ctb_top_eco (1.2)
 ========================  ======================  ======================  ======================
 Checks, --record          27 passed               29 passed               30 passed
-Checks, --release         28 passed               30 passed              31 passed
+Checks, --release         28 passed               30 passed               31 passed
 Setup slack, func, SS     +43.2 ps                +65.8 ps                +59.5 ps
 Hold slack, func, FF      +7.2 ps                 +5.1 ps (+16.4 at SS)   +5.0 ps (+14.4 at SS)
 Shift mode                pass                    pass                    pass
@@ -236,8 +236,10 @@ Its figures there overstate the free spares by those 16; the patch report
   was not run on the ECO'd top.
 - The flat register skew meets its own limit by 0.2 ps, as at release 1.1.
 - The route converged at its first attempt because it started from R18's answers
-  (eco/route_seed.tcl). How many attempts the loop takes from no answers was not measured; R18 took
-  18, while its answers were being written.
+  (eco/route_seed.tcl). From no answers it was not run in R19; run R20 did so afterwards on R18's
+  build and converged at its third attempt with 38 nets routed (runs/r20_route_from_no_answers.rst).
+  R18's answers reroute 28 held nets more than that, one of them the last net of the top's worst
+  setup path, which explains R19's -6.3 ps there.
 - eco/masks.py and eco/skew_diff.py are not steps of make signoff; they were run by hand on R19's
   build after it ended, and so was `make integration-tables RUN=R19` (49 s, from a later commit
   that adds the target), which printed the integration notes' clock, port and hand-off tables.

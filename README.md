@@ -93,11 +93,13 @@ record, section 5), and the top's hold on its long port nets (run R16).
 Open: the layer RC share (pending; R17 and R19: 55.6% to 76.1% against 90%, totals within 2.0%), so
 `make signoff` ends with that one failed check; one-sided estimates where the SRAMs have
 typical-only views. The flat register skew meets its own 5% limit by 0.2 ps (62.3 ps at SS, before
-and after the ECO). The ECO route converges at once only from the committed answers of R18
-(eco/route_seed.tcl); from no answers R18 needed 18 attempts while the answers were being written,
-and the loop allows 16, so a route from no answers has not been shown to converge unattended. The
-spares inventory counts the 16 spares that release 1.2 used as free (R19 record, section 4). Power
-and IR drop tables of the integration notes (section 7) keep R12's figures.
+and after the ECO). From no answers the ECO route converged at its third attempt with 38 nets routed
+and the top's worst setup path untouched (+66.0 ps at SS; run R20, by a script of the loop's steps,
+SIGNOFF PASS at ctb_top_eco without --record, 31 checks); release 1.2's seeded route reroutes 31
+held nets, one of them the last net of that path (-6.3 ps). A later release may take the smaller
+route (`make eco ECO_ROUTE_SEED=`). The spares inventory counts the 16 spares that release 1.2 used
+as free (R19 record, section 4). Power and IR drop tables of the integration notes (section 7) keep
+R12's figures.
 
 The table gives each target of the requirements against the figures of release 1.2 (run R19, commit
 50cb412; its lanes and release 1.1's top repeat R17's figures exactly), with release 1.0's (run R12)
@@ -148,8 +150,9 @@ sign-off's function checks (lock, design, bench, coverage and mutants) at both l
 lock, design and bench checks of release 1.2's patched copy (ctb_top_eco, after `make eco-src`), the
 flow through placement of both levels with its landing checks and `signoff run --early` on each
 placed database (the top placed on the placed lane's views, so its figures there are estimates), the
-project's own checks on deliberately bad inputs, and the floorplan and scan target check. It took 16
-min 4 s on commit d9366dd beside the release run of 1.2, 13 min 37 s on commit e584998 beside ECO
+project's own checks on deliberately bad inputs, and the floorplan and scan target check. It took 12
+min 5 s on commit 043c081 beside an ECO route run, 16 min 4 s on commit d9366dd beside the release
+run of 1.2, 13 min 37 s on commit e584998 beside ECO
 route attempts, 16 min 39 s on commit 5020c08 on an otherwise idle machine, 15 min 33 s on commit
 ba96712 beside the release run of 1.1, 12 min 21 s on commit 1ba14cf beside one flow build, 25 min
 46 s on commit ba0d281 beside three, and 15 min 48 s on commit bc8fec6.
@@ -180,7 +183,7 @@ ba96712 beside the release run of 1.1, 12 min 21 s on commit 1ba14cf beside one 
 | `make signoff` | From a clean build folder: every level to GDS, the hand-off views, the pictures, release 1.2's ECO stage with its views and timing, the base digest comparison, the sign-off runs of ctb_lane, ctb_top and ctb_top_eco (recorded, then with the release bars) and the project's own checks on each release's final top |
 | `make eco-src` | Release 1.2's patched copy under build/eco/src (eco/patches applied in order) and its design description |
 | `make eco-synth` | The patched RTL resynthesised by flow/synth.tcl (files.synth of ctb_top_eco) |
-| `make eco` | The ECO stage on release 1.1's final top: base digest comparison, netlist reading, patch, ECO route with its check (one attempt a session), final database, extraction and GDS in build/ctb_top_eco |
+| `make eco` | The ECO stage on release 1.1's final top: base digest comparison, netlist reading, patch, ECO route with its check (one attempt a session, the first from the answers in eco/route_seed.tcl; `ECO_ROUTE_SEED=` starts from none), final database, extraction and GDS in build/ctb_top_eco |
 | `make integration-tables RUN=name` | After `make signoff`: the integration notes' clock, port and hand-off tables of the ECO'd top (build/eco/integration_tables.rst), with one flat timing session at TT and the sharp-edge sessions |
 | `make eco-route-seed RUN=name` | Writes eco/route_seed.tcl, the first route attempt's answers, from the state of a converged ECO route in build/ctb_top_eco |
 | `make eco-views eco-timing eco-checks` | The ECO'd top's hand-off views (build/handoff_eco), slack before and after in both modes at every corner, and the own checks on it |
