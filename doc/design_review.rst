@@ -26,8 +26,8 @@ Tag     Failing case                        Severity  Fix                       
 DR-01   Full-width lines at 6 to 9 bits a   High      Pre-close mark 205 pairs before     +test=close_boundary, and    closed
         pixel fill a frame 10 to 200                  the line's end closes the open      line_close_latency_cycles
         cycles before the line's end. It              frame. With the code limit of       of +test=workload
-        holds mac_* for up to 189 beats,              DR-15 the bound holds for every
-        and the closing frame starts 130              line
+        holds mac_* for up to 189 beats,              DR-15 the bound holds for lines
+        and the closing frame starts 130              of at least 64 pixels
         to 200 cycles after the last pixel            (specification, section 8.3)
 DR-02   A line of 390 words closes a frame  High      Line descriptor in two parts: line  +test=dense_lines, frames    closed
         near pair 900, but the line number            start (number, image start,         checked field by field
@@ -84,8 +84,9 @@ DR-12   The kit's macro models OR written   High      The project's own models o
         data into the stored word, drive X            three macros, named for sign-off    final netlist
         with ce low, and model the 1R1W
         table as one port
-DR-13   The latency budget left out the     Medium    Lane allowance of 10 cycles, 17 of  line_close_latency_cycles    closed
-        packer's second flush word. At                20 in total                         of +test=workload
+DR-13   The latency budget left out the     Medium    Lane allowance of 10 cycles, at     line_close_latency_cycles    closed
+        packer's second flush word. At                most 19 of 20 in total              of +test=workload
+                                                      (specification, section 8.2)
         line end the accumulator can hold
         64 to 111 bits, which take two
         words

@@ -233,7 +233,9 @@ rst_core_n  clk_core  At most 4     sen0_ready, sen1_ready and mac_tvalid are   
                       the port      mac_tlast, and queued frames are lost. AHB  COMMIT. sequence_num restarts at 0, and
                       falls or      accesses end with ERROR from at most 4      stream 0 goes first on mac_*
                       rises         hclk cycles after the port falls until at
-                                    most 5 after it rises. hclk keeps running
+                                    most 5 after it rises, and so can the
+                                    access pipelined directly behind the last
+                                    of them. hclk keeps running
 hresetn     hclk      At most 4     ahb_readyout is 1 and ahb_resp 0. An        Registers keep their values. The system
                       hclk cycles   access in flight is applied whole or not    must not select the block in the 4 hclk
                       after the     at all, and never hangs the bus. sen*_ and  cycles after the port rises. The first

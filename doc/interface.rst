@@ -125,9 +125,10 @@ are both high (IF-HS-01). Data, keep and marks are read only at a transfer. What
 between transfers has no effect, so a sensor may change or withdraw a beat that has not been taken.
 
 sen{s}_ready can be low in any cycle, for back-pressure from the lanes and the frame queue, during a
-reset, and while a lane reinitialises its contexts after an image. It is not held low for lack of an
-open image. A stream that has no open image, because CTRL.ENABLE is 0 or no frame_start has come,
-still takes its beats and drops them (IF-SN-01).
+reset, and while a lane reinitialises its contexts after an image, about 90 cycles from shortly after
+the image's last beat (92 cycles with the next image offered at once and the MAC ready). It is not
+held low for lack of an open image. A stream that has no open image, because CTRL.ENABLE is 0 or no
+frame_start has come, still takes its beats and drops them (IF-SN-01).
 
 As the source on mac_*, the block holds mac_tvalid high, and mac_tdata, mac_tkeep and mac_tlast
 unchanged, from the cycle a beat is offered until it is taken (IF-MC-01). It offers a beat without
@@ -191,7 +192,8 @@ ahb_sel low, or IDLE or BUSY                                  OKAY       None   
 ahb_size other than 2 (32 bits)                               ERROR      Yes          None
 ahb_size 2, ahb_addr[1:0] not 0                               ERROR      Yes          None
 ahb_size 2, aligned, while the bridge sees the clk_core       ERROR      Yes          None
-reset (section 4.3)
+reset, or with its address phase at the end of an access
+that the reset ended with ERROR (section 4.3)
 ahb_size 2, aligned, to a register                            OKAY       Yes          Read or write
 ahb_size 2, aligned, write to a read-only register            OKAY       Yes          None
 ahb_size 2, aligned, write to a counter (RWC)                 OKAY       Yes          Clears it
@@ -201,10 +203,11 @@ ahb_size 2, aligned, unmapped address                         OKAY       Yes    
 
 Every 32-bit access crosses to the clk_core domain and back through the bridge's request and
 acknowledge, so its number of wait states varies with the phase of the two clocks. With both clocks
-running at their functional frequencies, ahb_readyout is high again at most 16 hclk cycles after the
-first cycle of the data phase (IF-RG-02). The bound includes the wait for the previous access's
-handshake to return to idle. Accesses are served one at a time in bus order, so a read after a write
-to the same register returns the value stored by that write.
+running at their functional frequencies, an access has at most 16 wait states: the data phase ends
+at the latest at the 17th rising hclk edge after the edge that takes the address phase (IF-RG-02).
+The bound includes the wait for the previous access's handshake to return to idle. Accesses are
+served one at a time in bus order, so a read after a write to the same register returns the value
+stored by that write.
 
 A write takes effect in the register file before the access ends with OKAY. A read returns the value
 of the register in one clk_core cycle between the address phase and the end of the access, all 32
@@ -346,9 +349,15 @@ The bridge sees the clk_core reset as a level synchronised to hclk. The level is
 clk_core domain's own synchronised reset, so the bridge sees the reset end only after the register
 file side has left it. The bridge sees the reset from at most 4 hclk cycles after rst_core_n falls
 until at most 5 hclk cycles after rst_core_n rises, with clk_core running at 800 MHz. While it
-sees the reset, every 32-bit access ends with ERROR and changes nothing (IF-RS-03). An access that has reached the register file side when that side enters reset ends with
-ERROR once the bridge sees the reset. It may or may not have been applied, but the reset then sets
-every register to its reset value in either case.
+sees the reset, every 32-bit access ends with ERROR and changes nothing (IF-RS-03). The register file
+takes no request after its reset until it has seen the request low, so an access whose address phase
+is taken at the edge that ends an access that the reset ended with ERROR can end with ERROR too.
+
+An access that has reached the register file side, and has not been acknowledged, when that side
+enters reset ends with ERROR once the bridge sees the reset. It may or may not have been applied,
+but the reset then sets every register to its reset value in either case. An access that the
+register file acknowledged before its reset can end with OKAY. The reset then sets the register to
+its reset value.
 
 An access in flight when hresetn falls is applied whole or not at all (specification, section 7).
 The bridge's address and data registers have no reset for this reason. After the hclk reset, the
@@ -357,8 +366,8 @@ the bound of IF-RG-02, and then is served as usual.
 
 An AHB-Lite slave cannot refuse an address phase, so the system must not select the block during the
 4 hclk cycles after hresetn rises, while the bridge may still be in reset (IF-RS-04). The first
-access is allowed in the fifth cycle. An address phase inside those 4 cycles has no defined effect,
-but it never hangs the bus.
+address phase may be taken at the fifth rising hclk edge after hresetn rises. An address phase
+inside those 4 cycles has no defined effect, but it never hangs the bus.
 
 5. Requests that meet
 =====================
@@ -383,10 +392,19 @@ Context table              Update by one pixel and read for the next    The next
 Line buffer entry          Read of row y-2 and write of row y           The read goes first. Row y is
                                                                         written over row y-2 after the read
                                                                         (IF-OR-03)
-Frame arbiter              Both frame builders have a frame ready       Whole frames only. The stream that
-                           when a frame ends                            did not send the last frame goes
-                                                                        next. After the clk_core reset,
-                                                                        stream 0 goes first (IF-OR-04)
+Frame arbiter              Both frame builders have a frame ready       Whole frames only. The next frame
+                           when the next frame is chosen                is chosen from the cycle before the
+                                                                        last beat of a frame is first
+                                                                        offered on mac_*, also while that
+                                                                        beat waits for mac_tready. If both
+                                                                        frame builders have a frame ready
+                                                                        in that cycle, or both become ready
+                                                                        in one later cycle, the stream that
+                                                                        did not send the last frame goes
+                                                                        next. Otherwise the first frame to
+                                                                        be ready goes. After the clk_core
+                                                                        reset, stream 0 goes first
+                                                                        (IF-OR-04)
 Frame closing              182 words reached, the pre-close mark, or    The frame closes once. Which of two
                            the line end in one cycle, or two words      words offered at 181 goes into this
                            offered at 181 words                         frame is free. The other opens the

@@ -99,9 +99,10 @@ drops nothing of the next image. This follows the stream adapter of the referenc
 
 frame_start while an image is open (UP-FN-06) closes that image with an error before the frame_start
 beat is taken: the gatherer's incomplete pair is dropped, and one pair of zero pixels with px_last and
-px_image_last is sent. Inside an open line this pair ends that line. Between two lines it forms a line
-of its own, with the next line number. Its line end has the gPTP time of the frame_start beat. The
-frame_start beat is then taken as the first beat of the new image.
+px_image_last is sent. Inside an open line this pair ends that line, also after pair WIDTH/2 - 1 when
+the line already holds WIDTH/2 pairs. Between two lines it forms a line of its own, with the next line
+number. Its line end has the gPTP time of the frame_start beat. The frame_start beat is then taken as
+the first beat of the new image.
 
 2.4 Line descriptors and pre-close mark
 ---------------------------------------
@@ -141,7 +142,8 @@ scan_in            in         2      Scan chain inputs
 scan_out           out        2      Scan chain outputs
 =================  =========  =====  ===============================================================
 
-px_ready is 0 while rst_core_n is low, and while the context table is reinitialised after an image.
+px_ready is 0 while rst_core_n is low, and while the context table is reinitialised after an image:
+for 92 cycles after the lane takes the image's last pixel, when its output does not stall.
 
 3.2 Rows, columns and neighbours
 --------------------------------
@@ -154,7 +156,9 @@ row y is row y-2. The neighbours of X[y][j] are given below (LN-FN-01).
 =========  ==========================  ====================================================
 Sample     y >= 2                      y < 2
 =========  ==========================  ====================================================
-b          X[y-2][j]                   0
+b          X[y-2][j], or the last      0
+           pixel of row y-2 if j is
+           not less than its length
 c          X[y-2][j-1], or b if j = 0  0
 d          X[y-2][j+1], or b if j+1    0
            is not less than the
@@ -209,7 +213,7 @@ is, most significant bit first (LN-FN-09):
 =================  ======================================================================
 Case               Code
 =================  ======================================================================
-q < 35             q zeros, a one, then the k low bits of MErrval
+q < 11             q zeros, a one, then the k low bits of MErrval
 q >= 11            11 zeros, a one, then the 12 bits of MErrval - 1 (escape, 24 bits)
 =================  ======================================================================
 
@@ -248,8 +252,10 @@ An open frame of a line closes when the first of these happens (FB-FN-02):
 - both lanes have delivered their last word of the line and the line's end descriptor has arrived.
   This frame is the closing frame, and may hold no word.
 
-Where a frame closes inside a line depends on the arrival times of the lanes' words, so the order is
-free. The content of each lane's word stream and the header fields are exact.
+A frame other than the closing frame holds at least one word, so a mark that finds the open frame
+without a word closes no frame. Where a frame closes inside a line depends on the arrival times of
+the lanes' words, so the order is free. The content of each lane's word stream and the header fields
+are exact.
 
 4.3 Frame format
 ----------------
@@ -276,7 +282,7 @@ Byte    Size   Field                 Value
 34      4      gateway_info          0
 38      2      stream_data_length    14 + 8 (n0 + n1)
 40      2      format specific       0
-42      2      line number           Line number within the image
+42      2      line number           Line number within the image, modulo 2^16
 44      2      n0                    Words of lane 2s in this frame
 46      2      n1                    Words of lane 2s+1 in this frame
 48      1      flags                 Bit 0 image start, bit 1 image end, bit 2 error, bit 3 line
@@ -302,11 +308,14 @@ other frame uses the time of the line's first beat.
 5. Frame arbiter and counters
 =============================
 
-The arbiter sends whole frames. When a frame ends and both frame builders have a frame ready, the
-stream that did not send the last frame goes next (FA-FN-01). IMAGES_SENT and IMAGES_ABORTED of a
-stream count in the clk_core cycle after the last beat of a frame with image end leaves on mac_*
-(mac_tvalid, mac_tready and mac_tlast high), without or with error (FA-FN-02). A counter read that
-meets this cycle returns the value before or after the count.
+The arbiter sends whole frames. The next frame is chosen from the cycle before the last beat of a
+frame is first offered on mac_*, also while that beat waits for mac_tready. If both frame builders
+have a frame ready in that cycle, or both become ready in one later cycle, the stream that did not
+send the last frame goes next. Otherwise the first frame to be ready goes (FA-FN-01).
+
+IMAGES_SENT and IMAGES_ABORTED of a stream count in the clk_core cycle after the last beat of a frame
+with image end leaves on mac_* (mac_tvalid, mac_tready and mac_tlast high), without or with error
+(FA-FN-02). A counter read that meets this cycle returns the value before or after the count.
 
 6. Registers
 ============
@@ -403,34 +412,44 @@ therefore leaves nothing behind after the reset, and one that ends with OKAY was
 ---------
 
 The last pixel of a line reaches the MAC as the first beat of the line's closing frame at most 20
-clk_core cycles after it enters, with mac_tready high and the other stream idle (CTB-TM-01). The
-presentation offset of section 4.4 rests on this bound. The count runs from the cycle in which the
-sen{s}_* beat with line_end is taken to the cycle in which the first beat of the closing frame is
-taken on mac_*. The testbench reports the largest count as line_close_latency_cycles.
+clk_core cycles after it enters, with mac_tready high and the other stream idle, for lines of at
+least 64 pixels (CTB-TM-01, section 8.3). The presentation offset of section 4.4 rests on this bound.
+The count is the number of clk_core edges from the edge that takes the sen{s}_* beat with line_end
+to the edge that takes the closing frame's first beat on mac_*. The testbench reports the largest
+count as line_close_latency_cycles.
 
 8.2 Budget
 ----------
 
-The budget of the closing path, stage by stage, is given in the following table.
+The budget of the closing path, stage by stage from the edge that takes the line_end beat into the
+unpacker's input register, is given in the following table.
 
-==================================================================  ===============  ======
+==================================================================  ===============  ========
 Step                                                                Unit             Cycles
-==================================================================  ===============  ======
-sen{s}_* input register and byte gatherer                           Unpacker         2
-Channel register, unpacker to lane                                  ctb_top          1
-L1 to L9, last pixel to the padded last word, second flush word     Coder lane       10
-Channel register, lane to frame builder                             ctb_top          1
-Closing decision and header beat 0                                  Frame builder    2
-mac_* output register                                               Frame arbiter    1
-Pipeline                                                                             17
-Repeater registers that placement may add                           ctb_top          3
+==================================================================  ===============  ========
+Byte gatherer, the line's last pair into the held pair register     Unpacker         1
+Second pair of the line still queued                                Unpacker         0 to 1
+Channel register, unpacker to lane                                  Unpacker         1
+L1 to L9, last pixel to the padded last word                        Coder lane       9
+Second flush word                                                   Coder lane       0 to 1
+Channel register, lane to frame builder                             Frame builder    1
+Wait for the lane's gather register                                 Frame builder    0 to 2
+Closing decision                                                    Frame builder    1
+Header beat 0 into the mac_* output register                        Frame arbiter    1
+Header beat 0 taken on mac_*                                        Frame arbiter    1
+Pipeline                                                                             15 to 19
+Left for repeater registers                                                          1
 Bound                                                                                20
-==================================================================  ===============  ======
+==================================================================  ===============  ========
 
-The lane takes nine stages and one more cycle, because at line end the packer's accumulator can hold
-64 to 87 bits, which leave as two words (section 3.5). Repeater registers stand on the channel
-paths between the unpackers, the lanes and the frame builders, and each one counts against the three
-cycles kept for them.
+The sensor offers four bytes a beat and the unpacker passes three a cycle to the lanes, so with a beat
+offered in every cycle the unpacker can still hold two pairs of the line when it takes the line_end
+beat. The lane takes one more cycle when the packer's accumulator holds 64 to 87 bits at line end,
+which leave as two words (section 3.5). The last word waits in the frame builder's channel register
+while its lane's gather register is full, up to two cycles, because the frame queue's port serves a
+read first and the two lanes' writes in turn. One cycle is left below the bound for a repeater
+register on a channel path between the unpackers, the lanes and the frame builders. The workload run
+gives 17 and the close_boundary run 18 (section 11.1).
 
 8.3 Frames ahead of the closing frame
 -------------------------------------
@@ -438,11 +457,12 @@ cycles kept for them.
 The pipeline count of section 8.2 holds only if the closing frame finds mac_* free. A frame of the
 same stream that is still leaving would otherwise hold it for up to 7 + 182 = 189 beats. The
 pre-close mark (sections 2.4 and 4.2) prevents this. The frame open when the mark arrives closes
-there, 205 pairs before the line's end. At one pair a cycle, the last pair of the line is taken 204
-cycles after the marked pair. The frame closed at the mark starts within 16 cycles (the path of
-section 8.2 without the second flush word) and leaves within 16 + 189 = 205 cycles. The closing
-frame's first beat follows the last pair by the 17 cycles of section 8.2, 221 cycles after the
-marked pair, so mac_* is free by then.
+there, 205 pairs before the line's end and 2 cycles after the unpacker takes the marked pair. At one
+pair a cycle, the last pair of the line is taken 204 cycles after the marked pair, and the closing
+frame's first beat follows it by at least 14 cycles (section 8.2), 218 cycles after the marked pair.
+The frame closed at the mark starts 2 cycles after it closes, or behind a full frame closed shortly
+before it, and has left by then (in the close_boundary run, at most 156 cycles after the marked
+pair).
 
 Two further conditions hold for every line, because no code is longer than 24 bits (section 3.4).
 
@@ -453,13 +473,18 @@ Two further conditions hold for every line, because no code is longer than 24 bi
   and two in the channel registers. Both lanes together give at most 176 words, below 182.
 - Frames closed before the mark leave ahead of the closing frame. Two pixels a cycle give at most
   48 bits a cycle, and the output carries 182 words in 189 cycles, 61.6 bits a cycle. A full frame
-  takes at least 243 cycles to fill and leaves within 205 cycles of closing, so no frame queues
-  behind another.
+  takes at least 243 cycles to fill and leaves within 205 cycles of closing, so no full frame
+  queues behind another.
 
-The bound therefore holds for every line (CTB-TM-02). The close_boundary run of section 11 drives
-lines whose last 410 pixels code to the longest codes that a search with the model finds, and
-reports the largest count. A line of 410 pixels or fewer carries no mark, and the same conditions
-apply to the whole line.
+The bound therefore holds for lines of at least 64 pixels (CTB-TM-02). A line of 410 pixels or
+fewer carries no mark and leaves as one frame. At 24-bit codes a line of 64 pixels gives at most
+2 x 12 words, so its frame of 7 + 24 beats leaves within the 32 cycles in which the line arrives, and
+no longer line needs more beats than cycles. Shorter lines sent back to back can arrive faster than
+their frames of 7 + n0 + n1 beats leave, and their closing frames then wait for the frames ahead of
+them. A line of 8 pixels or fewer sent right after an image ends is taken while the lanes
+reinitialise their contexts (section 3.1), and waits for them too. The close_boundary run of section
+11 drives lines whose last 410 pixels code to the longest codes that a search with the model finds,
+and reports the largest count.
 
 9. Levels, floorplan and clocking
 =================================
@@ -821,10 +846,14 @@ Run                        What it tests                                        
                            streams waiting
 =========================  ======================================================  ==================
 
-The workload run prints FIGURE sensor_pixels_per_cycle, the pixels of one sensor per cycle over
-back-to-back full-width lines with the MAC ready and the other stream active, which must be at least
-1.95. It also prints FIGURE line_close_latency_cycles (section 8.1), which must be at most 20. Every
-run checks IF-HS-01, IF-SN-01 and IF-MC-03 on every transfer and frame.
+The workload run prints FIGURE sensor_pixels_per_cycle, the pixels of one sensor per cycle from the
+first beat to the last of two back-to-back images of three full-width lines, with the MAC ready and
+the other stream active. It must be at least 1.95, the throughput goal, which holds over the lines of
+an image. The second image also waits 92 cycles while the lanes reinitialise their contexts (section
+3.1), and the figure includes them. Three one-line images of 3,840 pixels would give 1.938 (11,520
+pixels in 5,760 + 2 x 92 cycles). The run also prints FIGURE line_close_latency_cycles (section
+8.1), which must be at most 20. Every run checks IF-HS-01, IF-SN-01 and IF-MC-03 on every transfer
+and frame.
 
 The register_writes run also drives pipelined AHB-Lite transfers with a second slave on the bus, and
 the hclk_reset run checks the bridge reset in test mode. Every run fails on a gap in mac_tvalid
@@ -836,9 +865,8 @@ ones), lane_gaps (random px_valid gaps, most often right after a row's last pixe
 40% of the time), lane_images (23 back-to-back images under long cw_ready holds) and lane_reset (a
 reset in the middle of a row with words in flight, and one right after an image's last pixel). It
 counts for coverage and mutants at the lane level, and gate-level runs do not include it. Its rows
-are never longer than the same-colour row two above, since section 3.2 defines no neighbour b past
-the end of row y-2 and the model refuses such rows. The window takes row y-2 as extended by its last
-pixel there, and no run tests that case.
+are never longer than the same-colour row two above, since the model refuses such rows, so no run
+tests the neighbours past the end of row y-2 (section 3.2).
 
 LANES_PER_SENSOR = 1 (finding DR-11) is not built, so no run covers it (section 10).
 

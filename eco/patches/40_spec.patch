@@ -1,9 +1,9 @@
 diff -ru a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -308,6 +308,129 @@
- (mac_tvalid, mac_tready and mac_tlast high), without or with error (FA-FN-02). A counter read that
- meets this cycle returns the value before or after the count.
+@@ -317,6 +317,129 @@
+ with image end leaves on mac_* (mac_tvalid, mac_tready and mac_tlast high), without or with error
+ (FA-FN-02). A counter read that meets this cycle returns the value before or after the count.
  
 +5.1 Counter clear
 +-----------------
@@ -131,7 +131,7 @@ diff -ru a/doc/specification.rst b/doc/specification.rst
  6. Registers
  ============
  
-@@ -326,7 +449,8 @@
+@@ -335,7 +458,8 @@
  =========  ===============  ======  ===========  ======================================================
  Offset     Name             Access  Reset        Function
  =========  ===============  ======  ===========  ======================================================
@@ -141,7 +141,7 @@ diff -ru a/doc/specification.rst b/doc/specification.rst
  0x004      CONFIG           RO      0x00000002   LANES_PER_SENSOR in bits 3:0
  +0x00      CTRL             RW      0x00000000   Bit 0 ENABLE: images are taken from the stream.
                                                     Bit 1 COMMIT: written 1, the next frame_start
-@@ -341,12 +465,13 @@
+@@ -350,12 +474,13 @@
  +0x20      STREAM_ID_LO     RW      0x00000000   Stream ID bits 31:0
  +0x24      SUBTYPE          RW      0x00000003   AVTP subtype, bits 7:0 (CVF)
  +0x28      PRESENT_OFFSET   RW      0x00000000   Presentation offset in ns
@@ -158,7 +158,7 @@ diff -ru a/doc/specification.rst b/doc/specification.rst
  
  6.3 Write timing
  ----------------
-@@ -717,6 +842,21 @@
+@@ -742,6 +867,21 @@
  and in the lane box; in power and IR drop the spares are leakage only, and timing and the
  equivalence checks see no path through them.
  
@@ -180,7 +180,7 @@ diff -ru a/doc/specification.rst b/doc/specification.rst
  A uniform grid of one small gate a site was set aside: it puts as many spares in the empty north of
  the top as in the east column, and fewer than 20 groups stood within reach of the counters (DR-22).
  
-@@ -769,8 +909,9 @@
+@@ -794,8 +934,9 @@
  One self-checking SystemVerilog testbench drives ctb_top through its ports, and is written from this
  specification and the interface description independently of the RTL. The lane is tested where it
  stands, as the instance dut.u_lane0 and its three copies. Every run compares every frame on mac_*
@@ -192,7 +192,7 @@ diff -ru a/doc/specification.rst b/doc/specification.rst
  
  =========================  ======================================================  ==================
  Run                        What it tests                                           Tags
-@@ -785,17 +926,18 @@
+@@ -810,17 +951,18 @@
                             30,000-cycle MAC hold
  +test=stalls               Random source and sink stalls in every pipeline state   IF-OR-01, DR-10
  +test=unpacker_faults      CRC error, byte count and pixel count faults, a fault   UP-FN-02 to
@@ -217,7 +217,7 @@ diff -ru a/doc/specification.rst b/doc/specification.rst
  +test=register_writes      Header registers and WIDTH written during images,       RG-FN-01 to
                             WIDTH limits, CTRL.ENABLE at 0, and the register map,   RG-FN-04, IF-RG-01
                             reset values, sizes, alignment, unmapped and            to IF-RG-06,
-@@ -816,9 +958,10 @@
+@@ -841,9 +983,10 @@
                             idle
  +test=short_lines          Many one-pair lines behind a held MAC (event channel    UP-FN-01 to
                             full), last beats with keep 0x1, 0x3 and 0x7 in good    UP-FN-05,
@@ -230,8 +230,8 @@ diff -ru a/doc/specification.rst b/doc/specification.rst
 +                           clear with a count (section 5.4)                        DR-25
  =========================  ======================================================  ==================
  
- The workload run prints FIGURE sensor_pixels_per_cycle, the pixels of one sensor per cycle over
-@@ -963,3 +1106,31 @@
+ The workload run prints FIGURE sensor_pixels_per_cycle, the pixels of one sensor per cycle from the
+@@ -991,3 +1134,31 @@
  test, named in its commit message. The last change of the table was made after the top of run R07
  had been built, so that run's database holds the RTL of commit 1e0c553. Run R08 rebuilt both levels
  from the frozen RTL.

@@ -109,8 +109,8 @@ where they differ (records in runs/, table in runs/index.rst, sign-off figures i
 | --- | --- | --- | --- | --- |
 | Core clock | 800 MHz at SS, 35 ps setup and 8 ps hold uncertainty | lane +43.2 ps setup (SS), +7.2 ps hold (FF); release 1.2's top (ctb_top_eco) +59.5 ps setup (SS), +5.0 ps hold (FF), flat +58.1 ps, +5.0 ps; release 1.1's top +65.8 ps, +5.1 ps, flat +64.7 ps, +5.1 ps (R12: lane +52.7, +8.8; top +84.5, +5.6) | sign-off, flat timing check | met |
 | Fabric clock | 200 MHz, asynchronous, 150 ps | crossings pass; exceptions end at synchronisers and proven handshake data (15 exceptions, 316 endpoints) | sign-off, exception check, crossing proof | met |
-| Throughput | one pixel a cycle a lane (goal at least 1.95 a sensor) | 1.984 pixels a cycle a sensor | bench, gate-level runs | met on RTL and the netlists of both levels |
-| Line-close latency | at most 20 cycles, MAC ready, other stream idle | 17 cycles on full-width lines; at most 18 on lines from a longest-code search (R12) | bench | met on RTL and the netlists of both levels |
+| Throughput | one pixel a cycle a lane (goal at least 1.95 a sensor, over the lines of an image) | 1.984 pixels a cycle a sensor over two back-to-back images of three 3,840-pixel lines, one context reinitialisation (92 cycles) included | bench (workload run), gate-level runs | met on RTL and the netlists of both levels |
+| Line-close latency | at most 20 cycles, MAC ready, other stream idle | 17 cycles on full-width lines (workload run); at most 18 on lines from a longest-code search (close_boundary run on the frozen RTL) | bench | met on RTL and the netlists of both levels for lines of at least 64 pixels; shorter lines sent back to back exceed it (specification, section 8.3) |
 | Context update | reaches the lane's next pixel in the following cycle | back-to-back images with one context on consecutive pixels decode exactly | bench | met |
 | Modes | func, and scan shift at 100 MHz | both levels: setup and hold pass in both modes at SS, TT and FF | sign-off | met |
 | Full scan and clock gating | all flops on 16 chains | 11,900 flops on 16 chains (1,123 in each lane on 2 chains, the rest at the top on 8), spare flops on none; shift simulation through all 16 chains of the final netlists, 0 mismatches | scan check | met |
