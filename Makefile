@@ -249,8 +249,8 @@ eco-plant: $(ECO_PLANT_SOURCE)/ctb_lane/route.odb scripts/eco_plant.tcl scripts/
 # ===========================================================================
 # Sign-off
 # ===========================================================================
-# Every level from a clean build to GDS, the hand-off views and pictures; then release 1.2's ECO
-# stage on that top (eco/eco.mk), which stops if the rebuilt top differs from its base digest, with
+# Every level from a clean build to GDS, the hand-off views and pictures; then the current release's
+# ECO stage on that top (eco/eco.mk), which stops if the rebuilt top differs from its base digest, with
 # its views and timing; then sign-off: the lane's recorded run first, since the tops' levels checks
 # read it; then both tops' recorded runs with the lane's release run; then both tops' release runs
 # with the project's own checks on the final top of each release. Every step runs; the target fails
@@ -313,13 +313,15 @@ early: $(B)/ctb_lane/place.odb $(B)/ctb_top/place.odb
 # Function and landing
 # ===========================================================================
 # The test command of the repository: model tests, the project's own checks on bad inputs, sign-off's
-# function checks at both levels, and the flow through placement with the early sign-off run.
+# function checks at both levels, and the flow through placement with the early sign-off run and the
+# stage margins of both levels up to placement.
 SIGNOFF_JOBS := 4
 
 .PHONY: ci test-model function-top function-lane function-eco
 
 ci: test-model function-top function-lane function-eco ci-flow
 	$(MAKE) checks-unit ci-floorplan
+	$(MAKE) check-stage-margins CHECK_STAGE=place
 	@echo "ci: all landing checks passed"
 
 test-model:
@@ -331,7 +333,7 @@ function-top:
 function-lane:
 	signoff run signoff/ctb_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(B)/signoff-function/ctb_lane
 
-# Release 1.2's patched copy (eco/patches): lock, design and bench
+# The current release's patched copy (eco/patches): lock, design and bench
 function-eco: eco-src
 	signoff run signoff/ctb_top_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(B)/signoff-function/ctb_top_eco
 

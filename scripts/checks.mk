@@ -4,7 +4,8 @@
 # Included from the Makefile. Each check prints one 'CHECK name: PASS|FAIL figure (limit ...)' line
 # and fails on a miss or when its inputs are missing. CHECK_STAGE picks the databases and netlists
 # (build/LEVEL/CHECK_STAGE.odb and .v); the clock check needs a tree, the layer RC check reads the
-# global-route and routed databases.
+# global-route and routed databases, and the stage margin check reads the stage reports up to
+# CHECK_STAGE.
 
 CHECK_STAGE    ?= final
 PYTHON         ?= python3
@@ -15,10 +16,10 @@ LEVEL_DBS       = --top build/ctb_top/$(CHECK_STAGE).odb --lane build/ctb_lane/$
 
 .PHONY: ci-floorplan checks checks-unit check-utilization check-slvt check-clocks check-layer-rc check-flat-timing \
         check-scan check-reset check-reset-rtl check-reset-lane check-reset-top check-exceptions check-crossing-proof \
-        check-mutant-proof check-spares base-digest check-base-digest
+        check-mutant-proof check-spares check-stage-margins base-digest check-base-digest
 
 checks: check-utilization check-slvt check-clocks check-layer-rc check-flat-timing check-scan check-reset \
-        check-exceptions check-crossing-proof check-mutant-proof check-spares
+        check-exceptions check-crossing-proof check-mutant-proof check-spares check-stage-margins
 
 check-utilization:
 	$(OPENROAD_PY) scripts/utilization.py $(LEVEL_DBS)
@@ -65,6 +66,11 @@ check-spares:
 	  $(OPENROAD_PY) scripts/spare_inventory.py --db build/$$level/$(CHECK_STAGE).odb --level $$level \
 	    --out $(CHECK_OUT)/spare_inventory_$$level.txt || exit 1; \
 	done
+
+# Setup slack of each stage report of both levels, synthesis up to CHECK_STAGE or detailed route,
+# against its margin (specification, section 9.7)
+check-stage-margins:
+	$(PYTHON) scripts/stage_margins.py --through $(CHECK_STAGE)
 
 # The lane's surviving sign-off mutant proven equivalent, with its two bad cases that must fail
 check-mutant-proof:
