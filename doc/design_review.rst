@@ -128,10 +128,13 @@ DR-17   Line descriptors without flow       High      Line events pass through a
         control overflow behind a held                with a ready, and the unpacker      flat lines of 640 pixels
         MAC when lines code to a few                  takes a beat only while it has      behind a 30,000-cycle MAC
         words each                                    room. Already in the RTL            hold), +test=short_lines
-DR-18   The first AHB transfer after        Medium    Address phases at the two edges     +test=hclk_reset             closed
-        hresetn rises is lost while the               after hresetn rises are held and
-        bridge is still in reset                      served with wait states. Already
-                                                      in the RTL
+DR-18   The first AHB transfer after        Medium    An address phase at the edge at     +test=hclk_reset             closed
+        hresetn rises is lost while the               which the bridge leaves reset is
+        bridge is still in reset                      held and served with wait states.
+                                                      One at an earlier edge ends with
+                                                      OKAY and no effect (IF-RS-02 and
+                                                      IF-RS-04 of the interface
+                                                      description, DR-28)
 DR-19   A frame_start between the two       Medium    CTRL.COMMIT: a frame_start takes    +test=register_writes        closed
         writes of MAC_DA or STREAM_ID                 the snapshot only while COMMIT is
         puts old and new halves into one              set, and clears it (specification,
@@ -231,7 +234,33 @@ ctb_top_eco, and the clear's path to the 128 counter bits has +413.2 ps of setup
 of hold at FF on the ECO'd extraction (eco/timing.tcl). The same figures were first seen on the
 trial run R18 (runs/r18_eco_trial.rst), whose ECO'd database R19's equals byte for byte.
 
-5. State at release 1.0
+5. Fifth review: release 1.3
+============================
+
+The findings DR-28 and DR-29 were raised against release 1.2 and are the content of release 1.3.
+They are listed in the following table with the fix and the run or check that covers each.
+
+======  ==================================  ========  ==================================  ===========================  ==========
+Tag     Failing case                        Severity  Fix                                 Covered by                   State
+======  ==================================  ========  ==================================  ===========================  ==========
+DR-28   An address phase presented while    High      The bridge holds an address phase   +test=hclk_reset: a write    open
+        hresetn is held low sets the                  only when it was taken at the edge  at each of edges 5 to 16 of
+        bridge's early hold, and                      that ends its reset, early =        a 30-cycle reset, checked
+        ahb_readyout falls for the two                early_first AND hrst_n, which it    in every cycle of the
+        cycles after it while the domain              knows in the cycle after that edge  reset, and writes at the
+        is in reset (IF-RS-02)                        from its synchronised reset. A      first and second edge after
+                                                      metal-only change of two spares     it; at RTL and on the
+                                                                                          ECO'd netlist; crossing
+                                                                                          proof on the patched RTL
+DR-29   Each stage report writes "margin    Medium    scripts/stage_margins.py, in the    tests/checks/                open
+        MISSED" and the flow goes on;                 checks target that make signoff     test_stage_margins.py (bad
+        nothing reads the verdict, so a               runs: every stage report from       inputs), make signoff
+        build that misses a stage margin              synthesis to detailed route at
+        passes make signoff                           both levels, and the ECO'd top's
+                                                      final report
+======  ==================================  ========  ==================================  ===========================  ==========
+
+6. State at release 1.0
 =======================
 
 Every covering run of both tables passes on the RTL of commit a900867, which release 1.0 (commit

@@ -236,11 +236,12 @@ rst_core_n  clk_core  At most 4     sen0_ready, sen1_ready and mac_tvalid are   
                                     most 5 after it rises, and so can the
                                     access pipelined directly behind the last
                                     of them. hclk keeps running
-hresetn     hclk      At most 4     ahb_readyout is 1 and ahb_resp 0. An        Registers keep their values. The system
-                      hclk cycles   access in flight is applied whole or not    must not select the block in the 4 hclk
-                      after the     at all, and never hangs the bus. sen*_ and  cycles after the port rises. The first
-                      port falls    mac_* traffic goes on                       access waits for any access that the reset
-                      or rises                                                  cut on the core side
+hresetn     hclk      At most 4     ahb_readyout is 1 and ahb_resp 0, so an     Registers keep their values. The system
+                      hclk cycles   address phase taken then ends with OKAY     must not select the block in the 4 hclk
+                      after the     and has no effect. An access in flight is   cycles after the port rises. The first
+                      port falls    applied whole or not at all, and never      access waits for any access that the reset
+                      or rises      hangs the bus. sen*_ and mac_* traffic      cut on the core side
+                                    goes on
 ==========  ========  ============  ==========================================  ==========================================
 
 With test_mode at 1, each reset port drives its domain's reset directly, past the synchroniser, so

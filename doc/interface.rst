@@ -367,7 +367,8 @@ the bound of IF-RG-02, and then is served as usual.
 An AHB-Lite slave cannot refuse an address phase, so the system must not select the block during the
 4 hclk cycles after hresetn rises, while the bridge may still be in reset (IF-RS-04). The first
 address phase may be taken at the fifth rising hclk edge after hresetn rises. An address phase
-inside those 4 cycles has no defined effect, but it never hangs the bus.
+inside those 4 cycles has no defined effect, but it never hangs the bus. One taken while the bridge
+is still in reset ends at the next edge with OKAY and has no effect (IF-RS-02).
 
 5. Requests that meet
 =====================

@@ -1,4 +1,4 @@
-"""Write the design description of the patched copy (release 1.2).
+"""Write the design description of the patched copy (releases 1.2 and 1.3).
 
 Reads the project's design.json and points every source, bench, specification and model path at the
 patched copy where the copy holds that file; other paths (bench data, macro models) stay as they are.

@@ -1,9 +1,10 @@
 # ---------------------------------------------------------------------------
-# eco.mk : release 1.2, the metal-only change on release 1.1's routed top
+# eco.mk : releases 1.2 and 1.3, the metal-only change on release 1.1's routed top
 # ---------------------------------------------------------------------------
 # Included from the Makefile. The frozen RTL, bench, model and flow stay as they are; the change is
 # the patches in eco/patches, applied in their numbered order to a copy under build/eco/src, which is
-# resynthesised with the frozen synthesis script (specification, section on the release 1.2 change).
+# resynthesised with the frozen synthesis script (specification, sections on the release 1.2 and 1.3
+# changes). The ECO'd top of release 1.3 carries both changes.
 
 ECO         := build/eco
 ECO_SRC     := $(ECO)/src
@@ -164,8 +165,11 @@ $(B)/%/reports/timing.shift.SS.txt $(B)/%/reports/timing.shift.TT.txt $(B)/%/rep
 # ===========================================================================
 # The frozen flow and check scripts read build/ctb_top and build/ctb_lane. They run unchanged in a
 # work folder whose rtl/ and design are the patched copy, whose build/ctb_top is the ECO'd top and
-# whose build/ctb_lane is release 1.1's lane.
-ECO_LINKS := flow scripts constraints formal tests eco signoff runs Makefile
+# whose build/ctb_lane is release 1.1's lane. Its design.json is the project's, whose paths (rtl/, tb/,
+# model/, doc/) lead there to the patched copy. formal/ is a copy, laid anew for each run of the checks:
+# the crossing proof names its sources relative to its own folder (../rtl), so through a link it would
+# prove the frozen RTL and not the patched copy.
+ECO_LINKS := flow scripts constraints tests eco signoff runs Makefile
 
 eco-root: $(ECO_ROOT)/build/ctb_top
 
@@ -173,7 +177,8 @@ $(ECO_ROOT)/build/ctb_top: | $(ECO_SRC)/design.json
 	rm -rf $(ECO_ROOT)
 	mkdir -p $(ECO_ROOT)/build/checks $(ECO_TOP)
 	for link in $(ECO_LINKS); do ln -s $(CURDIR)/$$link $(ECO_ROOT)/$$link; done
-	for link in rtl tb model doc design.json; do ln -s ../src/$$link $(ECO_ROOT)/$$link; done
+	for link in rtl tb model doc; do ln -s ../src/$$link $(ECO_ROOT)/$$link; done
+	ln -s $(CURDIR)/design.json $(ECO_ROOT)/design.json
 	ln -s ../../../tech $(ECO_ROOT)/build/tech
 	ln -s ../../../ctb_lane $(ECO_ROOT)/build/ctb_lane
 	ln -s ../../../ctb_top_eco $(ECO_ROOT)/build/ctb_top
@@ -202,9 +207,18 @@ eco-views: $(ECO_TOP)/final.gds $(LANE_VIEWS) | $(ECO_ROOT)/build/ctb_top
 	ls -l $(ECO_HANDOFF)
 
 # The project's checks on the ECO'd top, in the work folder (results in $(ECO_ROOT)/build/checks)
-ECO_CHECKS := check-utilization check-slvt check-clocks check-flat-timing check-scan check-reset check-spares
+ECO_CHECKS := check-utilization check-slvt check-clocks check-flat-timing check-scan check-reset check-spares \
+              check-crossing-proof check-eco-stage-margins
+
+# The ECO'd top writes one stage report, its final one (eco/final.tcl); its stages up to detailed route
+# are those of the top it was made on (build/ctb_top), which checks-final reads
+.PHONY: check-eco-stage-margins
+check-eco-stage-margins:
+	$(PYTHON) scripts/stage_margins.py --levels ctb_top --stages final
 
 eco-checks: $(ECO_TOP)/final.odb | $(ECO_ROOT)/build/ctb_top
+	rm -rf $(ECO_ROOT)/formal
+	cp -r formal $(ECO_ROOT)/formal
 	$(MAKE) -C $(ECO_ROOT) -k $(ECO_CHECKS) CHECK_STAGE=final > $(ECO)/checks.log 2>&1; \
 	  status=$$?; grep "^CHECK\|FAIL" $(ECO)/checks.log; exit $$status
 

@@ -1,15 +1,19 @@
 # ---------------------------------------------------------------------------
-# patch.tcl : release 1.2 patch on release 1.1's final top, by rewiring spare cells
+# patch.tcl : releases 1.2 and 1.3 patch on release 1.1's final top, by rewiring spare cells
 # ---------------------------------------------------------------------------
 # No instance is added, removed, resized or moved: spare cells take new inputs in place of their tie,
 # their open outputs drive new nets, and load pins move from one net to another. dont_touch is cleared
 # only on the spares used. Every net whose pins changed loses its wires, for the ECO route to route
-# again (eco/route.tcl). The change (specification, section on the release 1.2 change):
+# again (eco/route.tcl). The change of release 1.2 (specification, section on the release 1.2 change):
 #   - counter clear: each of the four image counters has its reset pins, one in each bit's next-state
 #     logic, moved to a net of its own that is the core reset and not the counter's clear,
 #     OAI22(n_stream_write, n_offset, reset, reset) and two INVx2 of 16 loads each;
 #   - ID 0x43544202: read data bit 0 loses the ID term (AND4 with NOT(read of address 0)) and bit 1
 #     gains it (OR4 with NOR2(n_read, read_not_id)).
+# The change of release 1.3 (specification, section 7): the AHB bridge holds an address phase only
+# when it was taken at the edge that ends the hclk reset, early = early_first AND hrst_n in place of
+# early_first OR early_second. NOR2(NOT early_first, NOT hrst_n) and an INVx2 of it take over the
+# nets early and NOT early from the two gates that read both flops.
 # The decode nets come from eco/netlist_read.py (build/ctb_top_eco/decode_nets.tcl).
 set ::clock_tree_built 1
 source flow/open.tcl
@@ -65,10 +69,10 @@ proc find_net {name} {
 # ===========================================================================
 # Queries
 # ===========================================================================
-# The core reset: the output of the test-mode mux of the core reset synchroniser, the one logic cell
-# that port rst_core_n reaches through its port buffers
-proc core_reset_net {} {
-  set nets [list [[$::block findBTerm rst_core_n] getNet]]
+# A domain's reset: the output of the test-mode mux of its reset synchroniser, the one logic cell
+# that the reset port reaches through its port buffers
+proc domain_reset_net {port} {
+  set nets [list [[$::block findBTerm $port] getNet]]
   set cells {}
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -83,7 +87,7 @@ proc core_reset_net {} {
     }
   }
   if {[llength $cells] != 1} {
-    error "patch: rst_core_n reaches [llength $cells] logic cells, expected the reset mux alone"
+    error "patch: $port reaches [llength $cells] logic cells, expected the reset mux alone"
   }
   set output ""
   foreach iterm [[lindex $cells 0] getITerms] {
@@ -191,7 +195,7 @@ proc check_reset_pins {pins flops counter} {
 # ===========================================================================
 # The nearest spare of a kind whose inputs are all still on its group's tie
 set used_spares {}
-proc take_spare {kind point} {
+proc take_spare {kind point {from "its loads"}} {
   lassign $point x y
   set best ""
   set best_distance 0
@@ -217,7 +221,7 @@ proc take_spare {kind point} {
   }
   lappend ::used_spares $best
   $best setDoNotTouch 0
-  say "spare  [$best getName] [[$best getMaster] getName] at ([um [lindex [centre $best] 0]], [um [lindex [centre $best] 1]]) um, [um $best_distance] um from its loads"
+  say "spare  [$best getName] [[$best getMaster] getName] at ([um [lindex [centre $best] 0]], [um [lindex [centre $best] 1]]) um, [um $best_distance] um from $from"
   return $best
 }
 
@@ -304,7 +308,7 @@ proc halves {iterms} {
 # ===========================================================================
 # 1. Counter clears
 # ===========================================================================
-set reset [core_reset_net]
+set reset [domain_reset_net rst_core_n]
 say "core reset net [$reset getName], driven by [[[driver $reset] getInst] getName]"
 
 foreach {counter offset} {images_sent n_offset_sent images_aborted n_offset_aborted} {
@@ -385,6 +389,98 @@ lift $either A $d_old
 lift $either B $id_read
 set d_new [drive $either Y eco_rdata_1_d]
 move $d_pin $d_new
+
+# ===========================================================================
+# 3. Bridge: early = early_first AND hrst_n
+# ===========================================================================
+# The two gates' outputs are left open. early_second and its next-state gate stay in place: its output
+# then reaches only those two gates and, in shift, the next flop of its scan chain.
+# The gates whose inputs are the inverted outputs of both early flops, through buffers
+proc reads_both {first second} {
+  set gates {}
+  foreach iterm [$first getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] || [is_buffer $inst]} continue
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] && [$other getNet] ne "NULL" && [buffer_root [$other getNet]] eq $second} {
+        lappend gates $inst
+        break
+      }
+    }
+  }
+  return $gates
+}
+
+# An output pin's net handed from its cell to a spare's output
+proc redrive {net inst pin} {
+  set old [driver $net]
+  touch $net
+  $old disconnect
+  [$inst findITerm $pin] connect $net
+  say "drive  [$net getName]: [pin_name $old] -> [$inst getName]/$pin, [pin_name $old] left open"
+}
+
+set bridge_reset [domain_reset_net hresetn]
+say "bridge reset net [$bridge_reset getName], driven by [[[driver $bridge_reset] getInst] getName]"
+set first_flop  [register u_ahb_bridge.early_first]
+set second_flop [register u_ahb_bridge.early_second]
+set n_first  [[$first_flop findITerm QN] getNet]
+set n_second [[$second_flop findITerm QN] getNet]
+
+# NOT hrst_n: the inverter of the bridge reset that feeds early_first's next state
+set n_reset ""
+set d_cell [[driver [[$first_flop findITerm D] getNet]] getInst]
+foreach iterm [$d_cell getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set source [driver [$iterm getNet]]
+  if {$source eq ""} continue
+  set inst [$source getInst]
+  if {[string match INV* [[$inst getMaster] getName]] && [buffer_root [[$inst findITerm A] getNet]] eq $bridge_reset} {
+    set n_reset [$iterm getNet]
+  }
+}
+if {$n_reset eq ""} {
+  error "patch: no inverter of [$bridge_reset getName] feeds early_first's next state ([$d_cell getName])"
+}
+say "bridge: NOT early_first [$n_first getName], NOT early_second [$n_second getName], NOT hrst_n [$n_reset getName]"
+
+# early = NAND2(NOT early_first, NOT early_second), NOT early = AND2(NOT early_first, NOT early_second)
+set early_gate ""
+set n_early_gate ""
+foreach inst [reads_both $n_first $n_second] {
+  set master [[$inst getMaster] getName]
+  if {[string match NAND2* $master]} {
+    if {$early_gate ne ""} { error "patch: two NAND2 read both early flops" }
+    set early_gate $inst
+  } elseif {[string match AND2* $master]} {
+    if {$n_early_gate ne ""} { error "patch: two AND2 read both early flops" }
+    set n_early_gate $inst
+  } else {
+    error "patch: [$inst getName] ($master) reads both early flops"
+  }
+}
+if {$early_gate eq "" || $n_early_gate eq ""} {
+  error "patch: the NAND2 and AND2 that read both early flops are not found"
+}
+set early   [[$early_gate findITerm Y] getNet]
+set n_early [[$n_early_gate findITerm Y] getNet]
+say "bridge: early [$early getName] from [$early_gate getName], NOT early [$n_early getName] from [$n_early_gate getName]"
+
+set loads {}
+foreach iterm [concat [$early getITerms] [$n_early getITerms]] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+set point [mean_point $loads]
+set gate [take_spare nor2 $point]
+lift $gate A $n_first
+lift $gate B $n_reset
+redrive $early $gate Y
+set inverter [take_spare inv [centre $gate] "the NOR2"]
+lift $inverter A $early
+redrive $n_early $inverter Y
 
 # ===========================================================================
 # Wires of the changed nets, and the record

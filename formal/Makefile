@@ -43,6 +43,8 @@ bench:
 # ===========================================================================
 # Each copy must fail the proof, and with bench = yes the bench too, in the named check instance.
 # The proof's log names the copy by its resolved path, which differs where the build folder is a link.
+# Links among the copied folders (the ECO'd top's work folder links rtl/ to the patched copy) are copied
+# as the files they point to.
 # $(1) name, $(2) file under rtl/, $(3) sed expression, $(4) instance, $(5) bench run, or no
 define fault
 faults: fault-$(1)
@@ -50,7 +52,7 @@ faults: fault-$(1)
 fault-$(1):
 	rm -rf $(RUNS)/fault-$(1)
 	mkdir -p $(RUNS)/fault-$(1)
-	cd $(ROOT) && cp -r $(COPY) $(RUNS)/fault-$(1)/
+	cd $(ROOT) && cp -rL $(COPY) $(RUNS)/fault-$(1)/
 	sed -i '$(3)' $(RUNS)/fault-$(1)/rtl/$(2)
 	! cmp -s $(ROOT)/rtl/$(2) $(RUNS)/fault-$(1)/rtl/$(2)
 	cd $(RUNS)/fault-$(1)/formal && ! $(SBY) -f ctb_crossing.sby -d ../prove prove > ../prove.log

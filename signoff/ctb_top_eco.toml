@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# ctb_top_eco.toml : sign-off configuration of the top level after its metal-only change (release 1.2)
+# ctb_top_eco.toml : sign-off configuration of the top level after its metal-only change (release 1.3)
 # -----------------------------------------------------------------------------
 # The design is the patched copy that make lays under build/eco/src (make eco-src); the layout is release
 # 1.1's routed top with spare cells rewired (make eco). The lane is release 1.1's, unchanged.
@@ -23,7 +23,7 @@ gds   = "build/ctb_top_eco/final.gds"
 start  = "build/ctb_top/final.odb"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.2 changes the function by rewiring spare cells on M1 to M5 only"
+reason = "releases 1.2 and 1.3 change the function by rewiring spare cells on M1 to M5 only"
 
 # ---------------------------------------------------------------------------
 # Scan ports in functional mode
