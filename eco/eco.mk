@@ -3,8 +3,8 @@
 # ---------------------------------------------------------------------------
 # Included from the Makefile. The frozen RTL, bench, model and flow stay as they are; the change is
 # the patches in eco/patches, applied in their numbered order to a copy under build/eco/src, which is
-# resynthesised with the frozen synthesis script (specification, sections on the release 1.2 and 1.3
-# changes). The ECO'd top of release 1.3 carries both changes.
+# resynthesised with the frozen synthesis script (specification, sections 14 and 15, releases 1.2 and
+# 1.3). The ECO'd top of release 1.3 carries both changes.
 
 ECO         := build/eco
 ECO_SRC     := $(ECO)/src

@@ -10,10 +10,10 @@
 #     OAI22(n_stream_write, n_offset, reset, reset) and two INVx2 of 16 loads each;
 #   - ID 0x43544202: read data bit 0 loses the ID term (AND4 with NOT(read of address 0)) and bit 1
 #     gains it (OR4 with NOR2(n_read, read_not_id)).
-# The change of release 1.3 (specification, section 7): the AHB bridge holds an address phase only
-# when it was taken at the edge that ends the hclk reset, early = early_first AND hrst_n in place of
-# early_first OR early_second. NOR2(NOT early_first, NOT hrst_n) and an INVx2 of it take over the
-# nets early and NOT early from the two gates that read both flops.
+# The change of release 1.3 (specification, sections 7 and 15): the AHB bridge holds an address
+# phase only when it was taken at the edge that ends the hclk reset, early = early_first AND hrst_n
+# in place of early_first OR early_second. NOR2(NOT early_first, NOT hrst_n) and an INVx2 of it take
+# over the nets early and NOT early from the two gates that read both flops.
 # The decode nets come from eco/netlist_read.py (build/ctb_top_eco/decode_nets.tcl).
 set ::clock_tree_built 1
 source flow/open.tcl

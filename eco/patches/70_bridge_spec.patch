@@ -54,3 +54,31 @@ diff -ru a/doc/specification.rst b/doc/specification.rst
  +test=register_writes      Header registers and WIDTH written during images,       RG-FN-01 to
                             WIDTH limits, CTRL.ENABLE at 0, and the register map,   RG-FN-04, IF-RG-01
                             reset values, sizes, alignment, unmapped and            to IF-RG-06,
+@@ -1162,3 +1175,27 @@
+ The RTL patch adds no register, so the changed netlist keeps release 1.1's registers for the
+ equivalence check. The clear's path runs from the register file's access registers through the
+ write decode to the 128 counter bits, within one clk_core cycle.
++
++15. Release 1.3
++===============
++
++Release 1.3 changes the AHB bridge of ctb_top in metal only, on release 1.1's routed top, together
++with the change of release 1.2. The lane, the register map and the ID (0x43544202) are not changed.
++The behaviour that changes is given in the following table.
++
++==========================================  ==================================  ==================================
++Case                                        Releases 1.1 and 1.2                Release 1.3
++==========================================  ==================================  ==================================
++Address phase taken while the bridge is in  ahb_readyout 0 in the two hclk      ahb_readyout 1 and ahb_resp 0 in
++reset                                       cycles after it                     every cycle of the reset (section
++                                                                                7), no effect
++Address phase taken at the first rising     Held and served with wait states    Ends with OKAY at the next edge,
++hclk edge after hresetn rises                                                   no effect
++==========================================  ==================================  ==================================
++
++Patches 50 to 70 change the bridge's RTL, the testbench (the hclk_reset run of section 11.1) and
++this specification. The patched bridge holds an address phase only while early_first is set and
++hrst_n is high, and has no early_second. Two spare logic cells, a NOR2 and an INVx2, take over the
++bridge's two nets that carry the hold and its inverse. The RTL patch adds no register. Release 1.1's
++early_second flop stays in the layout, its output read in functional operation by no cell that
++reaches a register or a port.
