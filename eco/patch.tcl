@@ -393,8 +393,10 @@ move $d_pin $d_new
 # ===========================================================================
 # 3. Bridge: early = early_first AND hrst_n
 # ===========================================================================
-# The two gates' outputs are left open. early_second and its next-state gate stay in place: its output
-# then reaches only those two gates and, in shift, the next flop of its scan chain.
+# The two gates' outputs are left open. early_second stays in place with no function: its next state
+# moves to the nearest spare group's tie-low net, so that it holds 0 from its first clock edge, in reset
+# as after it, and its old next-state gate, whose only load it was, is left open and its net removed.
+# Its output then reaches only the two open gates and, in shift, the next flop of its scan chain.
 # The gates whose inputs are the inverted outputs of both early flops, through buffers
 proc reads_both {first second} {
   set gates {}
@@ -481,6 +483,44 @@ redrive $early $gate Y
 set inverter [take_spare inv [centre $gate] "the NOR2"]
 lift $inverter A $early
 redrive $n_early $inverter Y
+
+# The tie-low net of the spare group whose tie cell stands nearest a point
+proc nearest_tie {point} {
+  lassign $point x y
+  set best ""
+  foreach net [$::block getNets] {
+    if {![string match "spare_*_tie_lo" [$net getName]]} continue
+    lassign [centre [[driver $net] getInst]] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "patch: no spare tie-low net"
+  }
+  say "tie    [$best getName] [um $best_distance] um from [join [lmap v $point {um $v}] {, }] um"
+  return $best
+}
+set second_d [$second_flop findITerm D]
+set old_d [$second_d getNet]
+set old_source [driver $old_d]
+set old_loads [lmap iterm [$old_d getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $old_loads] != 1} {
+  error "patch: early_second's next state [$old_d getName] has [llength $old_loads] loads, expected the flop alone"
+}
+set tie [nearest_tie [centre $second_flop]]
+$second_d disconnect
+$second_d connect $tie
+touch $tie
+say "move   [pin_name $second_d]: [$old_d getName] -> [$tie getName]"
+$old_source disconnect
+if {[$old_d getWire] ne "NULL"} {
+  odb::dbWire_destroy [$old_d getWire]
+}
+say "remove [$old_d getName]: [pin_name $old_source] left open"
+odb::dbNet_destroy $old_d
 
 # ===========================================================================
 # Wires of the changed nets, and the record
