@@ -243,7 +243,7 @@ They are listed in the following table with the fix and the run or check that co
 ======  ==================================  ========  ==================================  ===========================  ==========
 Tag     Failing case                        Severity  Fix                                 Covered by                   State
 ======  ==================================  ========  ==================================  ===========================  ==========
-DR-28   An address phase presented while    High      The bridge holds an address phase   +test=hclk_reset: a write    open
+DR-28   An address phase presented while    High      The bridge holds an address phase   +test=hclk_reset: a write    closed
         hresetn is held low sets the                  only when it was taken at the edge  at each of edges 5 to 16 of
         bridge's early hold, and                      that ends its reset, early =        a 30-cycle reset, checked
         ahb_readyout falls for the two                early_first AND hrst_n, which it    in every cycle of the
@@ -252,13 +252,22 @@ DR-28   An address phase presented while    High      The bridge holds an addres
                                                       metal-only change of two spares     it; at RTL and on the
                                                                                           ECO'd netlist; crossing
                                                                                           proof on the patched RTL
-DR-29   Each stage report writes "margin    Medium    scripts/stage_margins.py, in the    tests/checks/                open
+DR-29   Each stage report writes "margin    Medium    scripts/stage_margins.py, in the    tests/checks/                closed
         MISSED" and the flow goes on;                 checks target that make signoff     test_stage_margins.py (bad
         nothing reads the verdict, so a               runs: every stage report from       inputs), make signoff
         build that misses a stage margin              synthesis to detailed route at
         passes make signoff                           both levels, and the ECO'd top's
                                                       final report
 ======  ==================================  ========  ==================================  ===========================  ==========
+
+State at release 1.3 (run R22, commit c7eb1a1; runs/r22_release_1_3.rst): both are closed. DR-28:
+the hclk_reset run checks ahb_readyout 1 and ahb_resp 0 in 336 of 336 cycles of twelve 30-cycle
+resets, and the writes at the first and second edge after hresetn rises, on the patched RTL
+(sign-off's bench, 16 of 16, also in CI) and on the ECO'd netlist (gatesim, 24 of 24); the new case
+fails 12 times on release 1.2's RTL; the crossing proof passes on the patched RTL with its three
+damaged copies rejected. DR-29: the stage margin check passed 12 of 12 stages of release 1.1's levels
+and the ECO'd top's final stage in make signoff, and the stages through placement in CI; each of its
+bad inputs fails (tests/checks/test_stage_margins.py).
 
 6. State at release 1.0
 =======================

@@ -18,17 +18,24 @@ from the RTL frozen at commit a900867 and the flow of commit 180f59a, streamed t
 of commit 6049559, and gave SIGNOFF PASS at both levels. The release run R12 built both levels with
 make signoff from commit bc8fec6 in a clean clone, and its figures replace R08's wherever R12
 measured them. Release 1.1 (run R17, commit 3b0e9f6, the same RTL with spare cells in both levels)
-was built the same way. Release 1.2 (run R19, commit 50cb412) is release 1.1's routed top with a
-change in metal only: the image counters are cleared by a 32-bit register write and the ID reads
-0x43544202 (Perovskite-CTB interface, section 3.4). Its lanes are release 1.1's; at the top, 16
-spare cells are rewired and 66 nets routed again, and every cell, pin, the outline and the clock
-tree are release 1.1's. R19 built release 1.1 and then the ECO'd top with make signoff from commit
-50cb412 in a clean clone. The clock, port and hand-off tables of sections 2.2, 2.3, 5 and 12 give
-R19's figures of the ECO'd top, as `make integration-tables RUN=R19` (scripts/integration_tables.py)
-printed them from R19's build folder after make signoff, and the block table gives R19's figures
-where R19 measured them. Figures that carry R17, R12 or R08 were not measured again for release
-1.2. Figures
-that rest on the SRAMs' typical views or on the lanes' abstract are estimates, and are marked so.
+was built the same way. Release 1.3 is release 1.1's routed top with a change in metal only
+(specification, section 15). It holds release 1.2's change, by which the image counters are cleared
+by a 32-bit register write and the ID reads 0x43544202 (Perovskite-CTB interface, section 3.4), and
+a change of its own to the AHB bridge: ahb_readyout is 1 and ahb_resp 0 in every cycle of the hclk
+reset, so an address phase taken while the bridge is in reset ends with OKAY at the next edge and
+has no effect, and one taken at the edge at which the bridge leaves reset is held and served
+(section 3). The lanes are release 1.1's, and the register map and the ID are release 1.2's. At the
+top, 18 spare cells are rewired (release 1.2's 16, a NOR2 and an INVx2), the bridge flop
+early_second, which has no function in release 1.3, takes a spare group's tie-low net as its next
+state, and 69 nets are routed again; every cell, pin, the outline and the clock tree are release
+1.1's. Release 1.3's figures are those of its release run R22, which built release 1.1 and then the
+ECO'd top with make signoff from commit c7eb1a1 in a clean clone, and gave SIGNOFF PASS at ctb_lane,
+ctb_top and ctb_top_eco. The
+clock, port and hand-off tables of sections 2.2, 2.3, 5 and 12 give R22's figures of the ECO'd top,
+as `make integration-tables RUN=R22` (scripts/integration_tables.py) printed them from R22's build
+folder, and the block table gives R22's figures where R22 measured them. Figures that carry R19
+(release 1.2), R17, R12 or R08 were not measured again for release 1.3. Figures that rest on the
+SRAMs' typical views or on the lanes' abstract are estimates, and are marked so.
 
 1. Block
 ========
@@ -45,18 +52,18 @@ SRAM macros                 4 line buffers and 4 context tables inside the lanes
                             frame queues at the top
 Placed cells                31,363 at the top, 7,793 in each lane (final stage          R17
                             reports), spare cells included: 35 groups of 17 at the
-                            top, 7 in each lane; release 1.2 adds or removes none
-                            and uses 16 of the top's spare cells
-Utilization                 52.2% flat (cells of both levels and the SRAMs over the     R19
+                            top, 7 in each lane; release 1.3 adds or removes none
+                            and uses 18 of the top's spare cells
+Utilization                 52.2% flat (cells of both levels and the SRAMs over the     R22
                             top's core), 67.2% inside the lane box
 Supply                      VDD and VSS, pins on M8, no power domains                   R08
 Metal used                  M1 to M8. Signals on M2 to M7, supply on M1, M2 and M5 to   R08
                             M8
 Signal pins                 315 (84 west, 156 south, 75 east, none north)               R12
-Setup slack, SS             +59.5 ps in sign-off, lanes by their views (estimate),      R19
-                            +58.1 ps flat (release 1.1: +65.8 and +64.7 ps)
-Hold slack, FF              +5.0 ps in sign-off and flat (release 1.1: +5.1 ps)         R19
-Sign-off                    SIGNOFF PASS at ctb_lane (27 checks), ctb_top_eco (30)      R19
+Setup slack, SS             +59.5 ps in sign-off, lanes by their views (estimate),      R22
+                            +57.9 ps flat (release 1.1, R17: +65.8 and +64.7 ps)
+Hold slack, FF              +5.0 ps in sign-off and flat (release 1.1, R17: +5.1 ps)    R22
+Sign-off                    SIGNOFF PASS at ctb_lane (27 checks), ctb_top_eco (30)      R22
                             and release 1.1's ctb_top (29), each also with --release
 ==========================  ==========================================================  =====
 
@@ -98,7 +105,7 @@ synchroniser, is bounded by set_max_delay 1.25 ns with -ignore_clock_latency and
 -------------------
 
 The insertion delay of clk_core, from the input of the SDC's port driver (BUFx2_ASAP7_75t_R) in
-front of the clock pin to its sinks, is given in the following table (ps, R19). The project's clock
+front of the clock pin to its sinks, is given in the following table (ps, R22). The project's clock
 check measured it at SS and FF on the flat design of both final netlists with each level's
 extraction, one corner a session in OpenSTA, with the func SDC, midway between the early and late
 arrival of the rising edge. The TT column comes from one further session of the same flat timing
@@ -123,7 +130,7 @@ Lane SRAM clock pins (estimate)          495.3 to 504.7    347.8 to 362.4    264
 The clock check measures the balance between the levels directly. On the mean, the lanes' registers
 are clocked 3.0 and 0.7 ps after the top's at SS and TT, and 0.1 ps before them at FF, and the
 registers of both levels spread over 62.3 ps at SS, within the 62.5 ps limit of the clock check
-(R19; R12 gave 56.2 ps). Sign-off times the top with the lanes' views and the flat timing script
+(R22; R12 gave 56.2 ps). Sign-off times the top with the lanes' views and the flat timing script
 reads both levels whole, and both pass (section 11).
 
 The hand-off clock files (ctb_top_CORNER.clock.tcl, written by the views stage on the top's final
@@ -131,7 +138,7 @@ database and extraction of each corner) give the mean arrival at the top's regis
 the clock pin. The views stage times the pin behind the SDC's port driver (BUFx2_ASAP7_75t_R) and
 takes off the driver's delay to the pin's first loads, so the edge at the pin is the port driver's.
 With the driver's delay the mean is the reference of the port budgets (section 5), as the headers of
-the hand-off SDC files give it. Both are given in the following table (ps, R19).
+the hand-off SDC files give it. Both are given in the following table (ps, R22).
 
 ==========  ==========================  ==========  ==========  ==========
 Clock       Counted from                SS          TT          FF
@@ -139,24 +146,24 @@ Clock       Counted from                SS          TT          FF
 clk_core    The clock pin               418.6       300.0       231.9
 clk_core    The port driver's input     434.5       310.3       239.2
 hclk        The clock pin               82.4        57.8        43.6
-hclk        The port driver's input     93.2        65.1        49.0
+hclk        The port driver's input     93.2        65.2        49.0
 ==========  ==========================  ==========  ==========  ==========
 
 With a sharp edge at the clk_core pin the mean reads 405.0, 292.3 and 227.1 ps at SS, TT and FF,
-that is 13.5, 7.7 and 4.8 ps earlier, because the first tree buffers switch faster (R19's final
+that is 13.6, 7.7 and 4.8 ps earlier, because the first tree buffers switch faster (R22's final
 databases and extraction, one OpenSTA session a corner, scripts/integration_tables.tcl). A chip that
 drives the pin with a sharper edge than the port driver's clocks the registers correspondingly
 earlier.
 
-The insertion delay of hclk behind the port driver is given in the following table (ps, R19), from
+The insertion delay of hclk behind the port driver is given in the following table (ps, R22), from
 the same sessions. hclk clocks 90 registers: the AHB bridge's 88 and the two flops of its reset
 synchroniser.
 
 =======================================  ================  ================  ================
 Sinks                                    SS                TT                FF
 =======================================  ================  ================  ================
-hclk registers, min to max               91.3 to 94.9      63.5 to 66.8      47.3 to 50.6
-hclk registers, mean                     93.2              65.1              49.0
+hclk registers, min to max               91.3 to 95.0      63.5 to 66.8      47.3 to 50.7
+hclk registers, mean                     93.2              65.2              49.0
 =======================================  ================  ================  ================
 
 2.3 Clock tree paths of the Liberty views
@@ -171,7 +178,7 @@ clock gates and spare flops are not counted. The views stage measures the paths 
 writes each view and writes them over the values of OpenSTA's write_timing_model. A chip tool reads
 them as the block's insertion delay. OpenSTA, timing a chip netlist that holds only ctb_top with
 R12's SS view rewritten in this way, reported 394.86 to 454.52 ps of internal clock latency for
-clk_core. R19's SS view gives 398.83 to 463.03 ps for the rising edge of clk_core; the chip-netlist
+clk_core. R22's SS view gives 398.83 to 463.03 ps for the rising edge of clk_core; the chip-netlist
 session was not repeated on it.
 
 The writer's own values do not describe the registers. write_timing_model takes every pin that
@@ -184,8 +191,8 @@ insertion delay behind it (152.5 ps at SS). The lane's own R12 views gave 219.5 
 299.1 ps (the line buffer's clock pin) at SS.
 
 The rewritten clock tree paths of the rising edge are compared with the register arrivals of section
-2.2 (the clock check at SS and FF, the further flat session at TT) in the following table (ps, R19).
-The views are those of R19's hand-off, written by the views stage (make eco-views) from the ECO'd
+2.2 (the clock check at SS and FF, the further flat session at TT) in the following table (ps, R22).
+The views are those of R22's hand-off, written by the views stage (make eco-views) from the ECO'd
 top's final database and extraction, one session a corner. The clock check counts from the input of
 the port driver and the views from the pin's first loads, so the driver's delay to those loads
 stands between them. The last column is the view plus that delay less the clock check, from the
@@ -198,9 +205,9 @@ Clock       Corner  Clock check,        Port driver  Views, min to max   Differe
 clk_core    SS      414.7 to 477.0      16.0         398.8 to 463.0      +0.1, +2.0
 clk_core    TT      292.9 to 339.7      10.4         281.3 to 327.0      -1.2, -2.4
 clk_core    FF      223.6 to 260.7      7.3          213.3 to 250.8      -3.0, -2.6
-hclk        SS      91.3 to 94.9        10.8         80.5 to 84.2        0.0, 0.0
-hclk        TT      63.5 to 66.8        7.4          56.1 to 59.4        0.0, 0.0
-hclk        FF      47.3 to 50.6        5.4          42.0 to 45.3        0.0, 0.0
+hclk        SS      91.3 to 95.0        10.8         80.5 to 84.2        0.0, 0.0
+hclk        TT      63.5 to 66.8        7.4          56.1 to 59.5        0.0, 0.0
+hclk        FF      47.3 to 50.7        5.4          42.0 to 45.3        0.0, 0.0
 ==========  ======  ==================  ===========  ==================  ================
 
 At every corner the earliest register of clk_core is a lane register
@@ -209,7 +216,7 @@ figures rest on the lane view's clock tree paths and are estimates. These paths 
 the lane's own port driver, whose edge at the lane pin differs from that of the top's clock buffer:
 the views place the earliest register 0.1 ps late at SS and 1.2 and 3.0 ps early at TT and FF, and
 the latest 2.0 ps late at SS and 2.4 and 2.6 ps early at TT and FF. At SS the lane view gives 233.1
-to 289.3 ps (R19; R12's gave 248.6 to 289.2 ps). The top's tree balances to the lanes' clock files,
+to 289.3 ps (R22; R12's gave 248.6 to 289.2 ps). The top's tree balances to the lanes' clock files,
 not to these paths (flow baseline, section 5.2), and the top timed on R12's final database with
 R12's lane views or the rewritten ones gave the same setup and hold slack and the same mean clock
 arrival at SS and FF (R12).
@@ -247,9 +254,15 @@ hresetn     hclk      At most 4     ahb_readyout is 1 and ahb_resp 0, so an     
 With test_mode at 1, each reset port drives its domain's reset directly, past the synchroniser, so
 the tester controls both resets during capture. The MAC must drop a frame that ends without
 mac_tlast, or be reset together with the block. The testbench runs core_reset and hclk_reset
-(specification, section 11.1) apply each reset alone in mid-traffic with an AHB access in flight,
-and an access in the first cycle after each reset ends. Both passed on the RTL and on the final
-netlists (R08).
+(specification, section 11.1) apply each reset alone in mid-traffic with an AHB access in flight.
+core_reset presents an access in the first cycle after the reset ends. hclk_reset presents writes at
+the first and the second rising hclk edge after hresetn rises: the first ends with OKAY at the next
+edge and has no effect, and the second is held, served with wait states and applied. It also holds
+hresetn low for 30 hclk cycles, once for each of edges 5 to 16 after the fall, presents a write at
+that edge, and checks ahb_readyout 1 and ahb_resp 0 in every cycle of the reset, the write's end
+with OKAY at the next edge, and that the write has no effect. In R22 both runs passed in sign-off's
+bench on release 1.3's patched RTL (16 of 16 items) and in its gate-level runs on the synthesized
+netlist of that RTL and on the ECO'd final netlist (24 of 24 items).
 
 4. Pin map
 ==========
@@ -310,10 +323,9 @@ layers, not a cover of the whole area.
 The budget of a port is the delay outside the block, counted from the clock edge as it arrives, on
 the mean, at the top's own registers (section 2.2). Lanes, SRAMs and clock gates are left out of
 that mean. The budgets by interface and mode are given in the following table, as maximum and
-minimum in ps. They are read back from R19's hand-off SDC files, whose port delays are each budget
+minimum in ps. They are read back from R22's hand-off SDC files, whose port delays are each budget
 moved by the reference register's arrival given in the file's header, and are those of R08. In the
-shift mode both reset ports are held at 1 by case analysis (section 8); the notes up to release 1.1
-gave them the func mode's max delay there.
+shift mode both reset ports are held at 1 by case analysis (section 8).
 
 ===================  ===========================================  ========  ==========  ==========  ==========
 Interface            Ports                                        Clock     func input  func        shift,
@@ -344,7 +356,7 @@ on hclk.
 Counted from the clock pin, a budget moves by the mean register arrival of section 2.2. At SS, for
 example, a sensor input must arrive at its pin within 550 ps after the top's registers see the
 clk_core edge, and hold until they see it. They see it 418.6 ps after the edge at the clk_core pin
-as the port driver gives it, or 434.5 ps after the edge at the input of the SDC's port driver (R19).
+as the port driver gives it, or 434.5 ps after the edge at the input of the SDC's port driver (R22).
 The hand-off Liberty views time every port from the clock pin with the block's insertion delay
 inside their arcs, so the chip balances its tree to the block's clock pins as for any hard macro.
 mac_* can carry 64 bits in every clk_core cycle, 51.2 Gb/s, about twice the 25GBASE-T1 line rate,
@@ -352,9 +364,9 @@ and the MAC paces the block with mac_tready.
 
 The delivered SDC picks the reference register when it is read, through the sign-off command's SDC
 procedures (/opt/signoff/sdc.tcl). The register differs by corner and session (three registers in
-R08's sign-off sessions, and a different clk_core register in each of R12's and R19's six hand-off
-SDC files),
-and the chip's tools do not have that file. The stand-alone SDC of section 9 is meant for the chip.
+R08's sign-off sessions, and a different clk_core register in each of R12's and R22's six hand-off
+SDC files), and the chip's tools do not have that file. The stand-alone SDC of section 9 is meant
+for the chip.
 
 6. Scan
 =======
@@ -514,8 +526,8 @@ scripts/handoff_sdc_check.tcl reads each file into OpenSTA with the cell Liberty
 SRAM and lane views, the top netlist and the top SPEF, and nothing else. It compares the worst setup
 and hold slack of each path group and port with the project's SDC (tolerance 0.01 ps), and the worst
 path with the final stage's own timing report. make views-handoff runs it. On R12's files it found
-the largest difference to be 0.001 ps over 3,852 figures; on R19's (the ECO'd top, make eco-views)
-0.008 ps, and on R19's files of release 1.1's top 0.007 ps.
+the largest difference to be 0.001 ps over 3,852 figures; on R22's (the ECO'd top, make eco-views)
+0.008 ps, and on its files of release 1.1's top 0.007 ps.
 
 10. Macros and models
 =====================
@@ -552,41 +564,41 @@ pins only. The IR drop of each level is taken alone, with ideal supplies at that
 11. Analyses run on the views
 =============================
 
-The analyses run on R08's, R12's and R19's databases and views are given in the following table.
-Each result names its run; R19's are those of release 1.2's ECO'd top (sign-off configuration
+The analyses run on R08's, R12's and R22's databases and views are given in the following table.
+Each result names its run; R22's are those of release 1.3's ECO'd top (sign-off configuration
 ctb_top_eco) and its lanes.
 
 ==========================  ===================================================  ================================
 Analysis                    Views and conditions                                 Result
 ==========================  ===================================================  ================================
-Sign-off, ctb_lane          Routed lane, its SDC, SRAMs by their typical view    SIGNOFF PASS, 27 checks (R19)
-Sign-off, ctb_top_eco       ECO'd top, lanes by LEF, Liberty and GDS, frame      SIGNOFF PASS, 30 checks (R19)
+Sign-off, ctb_lane          Routed lane, its SDC, SRAMs by their typical view    SIGNOFF PASS, 27 checks (R22)
+Sign-off, ctb_top_eco       ECO'd top, lanes by LEF, Liberty and GDS, frame      SIGNOFF PASS, 30 checks (R22)
                             queues by their typical view, [frozen] against
                             release 1.1's top
 Timing, sign-off            func and shift at SS, TT and FF, fresh extraction    Setup +59.5 ps (func, SS), hold
-                            of the top, lanes by their views                     +5.0 ps (FF), estimates (R19)
-Flat timing                 Both final netlists and extractions in OpenSTA,      Setup +58.1 ps (SS), hold +5.0
+                            of the top, lanes by their views                     +5.0 ps (FF), estimates (R22)
+Flat timing                 Both final netlists and extractions in OpenSTA,      Setup +57.9 ps (SS), hold +5.0
                             every lane by its instance, func and shift at SS     ps (FF), no input to output path
-                            and FF                                               (R19)
+                            and FF                                               (R22)
 Clock insertion delay       Final netlists and extractions, flat, SS and FF in   Section 2.2, skew 62.3 ps at SS
-                            the clock check, TT in one further session (section  within 62.5 ps (R19)
+                            the clock check, TT in one further session (section  within 62.5 ps (R22)
                             2.2)
 Hand-off SDC                Each of the six files against the project's SDC      Largest difference 0.008 ps over
-                            (section 9)                                          3,852 figures (R19)
+                            (section 9)                                          3,852 figures (R22)
 Power, static IR drop       TT, workload activity without cell delays, ideal     Section 7 (R12)
                             supplies at the pins
-DRC                         Kit deck on the GDS, SRAMs as their LEF pins, 125    Pass at both levels (R19)
+DRC                         Kit deck on the GDS, SRAMs as their LEF pins, 125    Pass at both levels (R22)
                             of the top's 624 windows and 36 of the lane's 90
                             (R08 and R12), markers in the rules that stock
                             blocks break not judged
-LVS                         Metal and vias traced to the cells' pins (the kit    Pass at both levels (R19)
+LVS                         Metal and vias traced to the cells' pins (the kit    Pass at both levels (R22)
                             has no LVS deck), lanes traced to their pins at the
                             top
 Gate-level simulation       12 testbench runs on the synthesized and the final   Pass at both levels, 24 items
-                            netlists, without delays, from three random starts   each (R19)
+                            netlists, without delays, from three random starts   each (R22)
                             and from all ones
-Scan shift                  Final netlists, all 16 chains                        0 mismatches (R19)
-Reset, four-state           RTL elaborated by Yosys in Icarus, both resets       0 unknown control outputs (R19)
+Scan shift                  Final netlists, all 16 chains                        0 mismatches (R22)
+Reset, four-state           RTL elaborated by Yosys in Icarus, both resets       0 unknown control outputs (R22)
 Hand-off LEF and Liberty    Read in OpenROAD, pins against the netlist           315 signal pins and VDD, VSS in
                                                                                  each, as the netlist (R08)
 ==========================  ===================================================  ================================
@@ -594,7 +606,7 @@ Hand-off LEF and Liberty    Read in OpenROAD, pins against the netlist          
 The following were not run. No timing analysis has read the hand-off Liberty views of ctb_top, so
 the views have not been compared with flat timing. Flat timing slack was not taken at TT, where the
 session of section 2.2 read clock arrivals only. The reset four-state check, which up to R12 ran on
-the RTL only, runs on both final netlists too since release 1.1 (R19: 0 of 81 and 0 of 1,357
+the RTL only, runs on both final netlists too since release 1.1 (R22: 0 of 81 and 0 of 1,358
 registers without reset). There was no simulation with annotated delays, no crosstalk or noise
 analysis and no dynamic IR drop. Electromigration and antennas were not checked, since the kit has
 no current limits and no antenna rules. The DRC deck did not run on every window, no device was
@@ -603,61 +615,60 @@ extracted for LVS, and no power figure was taken at SS or FF.
 12. Hand-off files
 ==================
 
-make eco-views writes the files in the following table for release 1.2's ECO'd top into
+make eco-views writes the files in the following table for release 1.3's ECO'd top into
 build/handoff_eco (its views and SDC logs into build/eco/top/build), and make views-handoff writes
-the same files for release 1.1's top into build/handoff. In R19 they were written from R19's final
-databases, extraction and views, built by make signoff from commit 50cb412, and none is committed.
-The SHA-256 of each file, first 12 digits, is that of R19's build folder
-(scripts/integration_tables.py).
+the same files for release 1.1's top into build/handoff. In R22 they were written from R22's final
+databases, extraction and views, and none is committed. The SHA-256 of each file, first 12 digits,
+is that of R22's build folder (scripts/integration_tables.py).
 
 ==================================  ==============================================  =====  ==============
 File                                Content                                         Run    SHA-256, first
                                                                                            12 digits
 ==================================  ==============================================  =====  ==============
-ctb_top.gds                         Layout of ctb_top with the four lanes merged,   R19    38bef66ff8af
+ctb_top.gds                         Layout of ctb_top with the four lanes merged,   R22    e0862c56a075
                                     SRAMs as empty cells
-ctb_top.lef                         Abstract of ctb_top: outline, pins,             R19    6830dafca157
+ctb_top.lef                         Abstract of ctb_top: outline, pins,             R22    9f098e75eedf
                                     obstructions
-ctb_top_SS.lib                      Timing view at SS, written without port         R19    a1fcaa11686d
+ctb_top_SS.lib                      Timing view at SS, written without port         R22    34c0f30cb488
                                     drivers, one corner a session
-ctb_top_TT.lib                      Timing view at TT, as above                     R19    7283ba769165
-ctb_top_FF.lib                      Timing view at FF, as above                     R19    db6bb3466a2b
-ctb_top_SS.clock.tcl                Mean register clock arrival at SS, sharp edge   R19    aa7a02e37ce4
+ctb_top_TT.lib                      Timing view at TT, as above                     R22    af3346cf07ee
+ctb_top_FF.lib                      Timing view at FF, as above                     R22    c056222c9070
+ctb_top_SS.clock.tcl                Mean register clock arrival at SS, sharp edge   R22    28c712af837e
                                     at the clock pins (section 2.2)
-ctb_top_TT.clock.tcl                The same, TT                                    R19    02afe1cb5108
-ctb_top_FF.clock.tcl                The same, FF                                    R19    f1ed1b9c354a
-ctb_top.v                           Final netlist of ctb_top, with scan, lanes and  R19    693af8bd8f61
+ctb_top_TT.clock.tcl                The same, TT                                    R22    9e546c131b0d
+ctb_top_FF.clock.tcl                The same, FF                                    R22    b9fb80231138
+ctb_top.v                           Final netlist of ctb_top, with scan, lanes and  R22    a7b6a7598ec4
                                     SRAMs as instances
-ctb_lane.v                          Final netlist of ctb_lane, with scan            R19    fdf8e5c2384a
-ctb_top.SS.spef                     Extraction of the routed top, SS                R19    45427df4d971
-ctb_top.TT.spef                     The same, TT                                    R19    609969e75d35
-ctb_top.FF.spef                     The same, FF                                    R19    ebab5cab9691
-ctb_lane.SS.spef                    Extraction of the routed lane, SS               R19    dcf7e1563a4f
-ctb_lane.TT.spef                    The same, TT                                    R19    dcf7e1563a4f
-ctb_lane.FF.spef                    The same, FF                                    R19    895fc954e6bb
-ctb_top.func.SS.sdc                 Stand-alone constraints, func mode, SS          R19    75509d752b23
+ctb_lane.v                          Final netlist of ctb_lane, with scan            R22    fdf8e5c2384a
+ctb_top.SS.spef                     Extraction of the routed top, SS                R22    edd4d751ccc0
+ctb_top.TT.spef                     The same, TT                                    R22    77bbe607aefe
+ctb_top.FF.spef                     The same, FF                                    R22    b17e2d8994dc
+ctb_lane.SS.spef                    Extraction of the routed lane, SS               R22    eff93f21c969
+ctb_lane.TT.spef                    The same, TT                                    R22    eff93f21c969
+ctb_lane.FF.spef                    The same, FF                                    R22    eff93f21c969
+ctb_top.func.SS.sdc                 Stand-alone constraints, func mode, SS          R22    b286088ba959
                                     (section 9)
-ctb_top.func.TT.sdc                 The same, TT                                    R19    4dea42c0259f
-ctb_top.func.FF.sdc                 The same, FF                                    R19    50668581327c
-ctb_top.shift.SS.sdc                Stand-alone constraints, shift mode, SS         R19    80bc42259550
-ctb_top.shift.TT.sdc                The same, TT                                    R19    9d7ec9cf68a9
-ctb_top.shift.FF.sdc                The same, FF                                    R19    c57f17738690
-views_SS.log                        Log of the views session at SS                  R19    6f2871072f03
-views_TT.log                        The same, TT                                    R19    6b08c606f111
-views_FF.log                        The same, FF                                    R19    f5322e395655
-sdc_func.SS.log                     Log of writing and checking                     R19    efb39888cdaf
+ctb_top.func.TT.sdc                 The same, TT                                    R22    5303ef9aadc1
+ctb_top.func.FF.sdc                 The same, FF                                    R22    4e1e81af3e8d
+ctb_top.shift.SS.sdc                Stand-alone constraints, shift mode, SS         R22    e682f894dc13
+ctb_top.shift.TT.sdc                The same, TT                                    R22    2ab151d644e3
+ctb_top.shift.FF.sdc                The same, FF                                    R22    87ca440db45a
+views_SS.log                        Log of the views session at SS                  R22    532dcfc09656
+views_TT.log                        The same, TT                                    R22    6ec8f6bad998
+views_FF.log                        The same, FF                                    R22    c6a0b3c624b7
+sdc_func.SS.log                     Log of writing and checking                     R22    c9c7829b6407
                                     ctb_top.func.SS.sdc
-sdc_func.TT.log                     The same, ctb_top.func.TT.sdc                   R19    ffab4784104b
-sdc_func.FF.log                     The same, ctb_top.func.FF.sdc                   R19    293c6cfa14cf
-sdc_shift.SS.log                    The same, ctb_top.shift.SS.sdc                  R19    54b6d7fbeb70
-sdc_shift.TT.log                    The same, ctb_top.shift.TT.sdc                  R19    fb1f6b3c49a9
-sdc_shift.FF.log                    The same, ctb_top.shift.FF.sdc                  R19    15ca209aa9a1
+sdc_func.TT.log                     The same, ctb_top.func.TT.sdc                   R22    c7569ac68c5a
+sdc_func.FF.log                     The same, ctb_top.func.FF.sdc                   R22    3cfc35878599
+sdc_shift.SS.log                    The same, ctb_top.shift.SS.sdc                  R22    a4a418982b1f
+sdc_shift.TT.log                    The same, ctb_top.shift.TT.sdc                  R22    3461b34891f9
+sdc_shift.FF.log                    The same, ctb_top.shift.FF.sdc                  R22    b589f6b4b7fe
 ==================================  ==============================================  =====  ==============
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same
-extraction. In R19 the three of each level differ at most in the time of their DATE line: the
-top's three digests differ, and the lane's SS and TT files were written in the same second and are
-the same file. For flat timing, the chip reads both netlists and links ctb_top, and reads the lane's
+extraction. In R22 the three of each level differ at most in the time of their DATE line: the
+top's three digests differ, and the lane's three files were written in the same second and are the
+same file. For flat timing, the chip reads both netlists and links ctb_top, and reads the lane's
 SPEF at each lane instance (u_lane0 to u_lane3). The hand-off holds no LEF, Liberty or GDS of
 ctb_lane of its own, since the lanes are part of ctb_top's views. The Liberty views list VDD and VSS
 as plain input pins without capacitance.

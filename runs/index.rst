@@ -20,7 +20,9 @@ stage of 8f3a5bf, in a scratch clone. Run R17 is release 1.1. Run R18 is the tri
 stage on a copy of R17's build: its first routed ECO top (scripts of 4ecbec4, 20 corner spacing errors
 in sign-off's drc) and its converged one (route of e584998). Run R19 is release 1.2: release 1.1
 rebuilt (the same figures as R17) and the ECO'd top, whose sign-off configuration is ctb_top_eco. Run
-R20 routed release 1.2's change from no answers on R18's build; its top is not a release.
+R20 routed release 1.2's change from no answers on R18's build; its top is not a release. Run R21
+rebuilt release 1.1 at commit 2017a67 and was the trial of release 1.3's ECO stage on a copy of that
+build, with the scripts of commit c7eb1a1 in its second round. Run R22 is release 1.3.
 
 =====  ========  ===========  ==========  ==========  =========  ========  ========  =====  =========  =====================================
 Run    Commit    Level        Stage       WNS (ps)    TNS (ps)   Hold      Overflow  DRC    Area       Record
@@ -98,4 +100,15 @@ R19    50cb412   ctb_top_eco  eco route   \-          \-         \-        \-   
 R19    50cb412   ctb_top_eco  sign-off    +59.5       0          +5.0      0         0      5,008.4    r19_release_1_2.rst
 R20    043c081   ctb_top_eco  eco route   \-          \-         \-        \-        0      \-         r20_route_from_no_answers.rst
 R20    043c081   ctb_top_eco  sign-off    +66.0       0          +5.0      0         0      5,008.4    r20_route_from_no_answers.rst
+R21    2017a67   ctb_lane     route       +43.2       0          +7.2      0         0      1,118.1    r22_release_1_3.rst
+R21    2017a67   ctb_top      route       +64.2       0          +5.1      0         0      5,096.6    r22_release_1_3.rst
+R21    c7eb1a1   ctb_top_eco  eco route   \-          \-         \-        \-        0      \-         r22_release_1_3.rst
+R21    c7eb1a1   ctb_top_eco  sign-off    +59.5       0          +5.0      0         0      5,008.4    r22_release_1_3.rst
+R22    c7eb1a1   ctb_lane     route       +43.2       0          +7.2      0         0      1,118.1    r22_release_1_3.rst
+R22    c7eb1a1   ctb_lane     sign-off    +43.2       0          +7.2      0         0      1,080.4    r22_release_1_3.rst
+R22    c7eb1a1   ctb_top      grt         +50.9       0          +6.7      0         \-     5,096.6    r22_release_1_3.rst
+R22    c7eb1a1   ctb_top      route       +64.2       0          +5.1      0         0      5,096.6    r22_release_1_3.rst
+R22    c7eb1a1   ctb_top      sign-off    +65.8       0          +5.1      0         0      5,008.4    r22_release_1_3.rst
+R22    c7eb1a1   ctb_top_eco  eco route   \-          \-         \-        \-        0      \-         r22_release_1_3.rst
+R22    c7eb1a1   ctb_top_eco  sign-off    +59.5       0          +5.0      0         0      5,008.4    r22_release_1_3.rst
 =====  ========  ===========  ==========  ==========  =========  ========  ========  =====  =========  =====================================

@@ -38,11 +38,11 @@ ctb_top_eco,core_area_um2,57159.1
 ctb_top_eco,die_area_um2,59257.4
 ctb_top_eco,excepted_endpoints,316
 ctb_top_eco,exceptions,15
-ctb_top_eco,hold_slack_ns,0.005024
+ctb_top_eco,hold_slack_ns,0.005023
 ctb_top_eco,max_delays_ns,1.25
 ctb_top_eco,period_ns,1.25
 ctb_top_eco,power_mw,61.8834
-ctb_top_eco,setup_slack_ns,0.059485
-ctb_top_eco,synth_cells,27097
-ctb_top_eco,timed_endpoints,31160
-ctb_top_eco,wire_length_um,248188
+ctb_top_eco,setup_slack_ns,0.059489
+ctb_top_eco,synth_cells,27098
+ctb_top_eco,timed_endpoints,31159
+ctb_top_eco,wire_length_um,248233
