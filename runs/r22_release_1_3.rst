@@ -115,10 +115,11 @@ change exactly as in R19 (16 spares: 4 OAI22x1, 8 INVx2, 2 OR4x1, 1 AND4x1, 1 NO
   next-state net _19246_, whose only load it was, is removed; its NOR2 (_39236_) is left open.
 
 The same pattern, a reset level used as a data term that reaches a port while the domain is in
-reset, was searched for in the RTL (every use of rst_n and hrst_n outside a synchronous reset branch
-and a port connection). Besides the bridge's early_first there is one: ctb_gated_register opens its
-clock gate during the reset (enable | RESET & ~rst_n) so that the reset is taken, and that term
-reaches no port.
+reset, was searched for in the RTL (every use of rst_n, rst_core_n and hrst_n outside a synchronous
+reset branch and a port connection). Besides the bridge's early_first there are three, all clock-gate
+enables that open during the reset so that the reset is taken: ctb_gated_register's (enable | RESET
+& ~rst_n) and the lane's input and pipeline gates (room | ~rst_core_n, step | ~rst_core_n). None
+reaches a port.
 
 In all, 18 spares in six groups (release 1.2's 16, and a NOR2x1 and an INVx2 in group 00), 39 nets
 changed, and no instance added, removed, resized or moved. The patched DEF, the routed DEF, the
