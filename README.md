@@ -173,8 +173,9 @@ lock, design and bench checks of the current release's patched copy (ctb_top_eco
 eco-src`), the flow through placement of both levels with its landing checks and `signoff run
 --early` on each placed database (the top placed on the placed lane's views, so its figures there
 are estimates), the stage margins of both levels through placement, the project's own checks on
-deliberately bad inputs, and the floorplan and scan target check. It took 11 min 50 s on commit
-c7eb1a1 beside the release run of 1.3 and a trial ECO route, 12 min 5 s on commit 043c081 beside an
+deliberately bad inputs, and the floorplan and scan target check. It took 9 min 1 s on commit
+7bef5bb on an otherwise idle machine, 11 min 50 s on commit c7eb1a1 beside the release run of 1.3
+and a trial ECO route, 12 min 5 s on commit 043c081 beside an
 ECO route run, 16 min 4 s on commit d9366dd beside the release
 run of 1.2, 13 min 37 s on commit e584998 beside ECO
 route attempts, 16 min 39 s on commit 5020c08 on an otherwise idle machine, 15 min 33 s on commit
